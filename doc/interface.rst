@@ -434,11 +434,16 @@ Slot ``j`` (bits ``12 j + 11 : 12 j`` of ``hit_phi`` and ``8 j + 7 : 8 j``
 of ``hit_slope``) votes in local columns
 ``floor((4 phi + (2k - 7) S) / 32)``, counted when between -1 and ``C``.
 The group of hits presented with ``ctl_boundary`` belongs to the new
-period. The tile copies its counters as they stand before that group,
-clearing them first if ``ctl_clear`` is high, and searches the copy with
-the thresholds given with ``ctl_boundary``. Candidate 0 is the best, in the
-order count, column, row. The outputs hold until the next ``peak_strobe``.
+period. The tile copies its counters as they stand before that group and
+searches the copy with the thresholds given with ``ctl_boundary``. If
+``ctl_clear`` is high, the counters then restart from zero with that
+group's net change. ``ctl_clear`` and ``ctl_threshold`` are ignored without
+``ctl_boundary``. ``hit_slope`` is unsigned (0 to 255) and is used as
+given, since the router has already clamped it. Candidate 0 is the best, in
+the order count, column, row. The count, column and row of a candidate whose
+``peak_valid`` bit is low read zero. The outputs hold until the next
+``peak_strobe``.
 
-``peak_strobe`` and the candidates it presents are updated by the 12th
+``peak_strobe`` and the candidates it presents are updated at the 12th
 rising edge (``PEAK_LATENCY`` in ``htf_pkg``) after the edge at which the
 input registers capture ``ctl_boundary``.

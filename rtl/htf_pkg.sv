@@ -2,7 +2,7 @@
 package htf_pkg;
 
   // tile size, chosen from the first synthesis (24 to 40 accepted)
-  localparam int TILE_COLUMNS = 32;
+  localparam int TILE_COLUMNS = 24;
 
   localparam int TILES = 6;
   localparam int ROWS = 8;
@@ -28,6 +28,9 @@ package htf_pkg;
   // tile input register capturing ctl_boundary to the edge that raises peak_strobe
   localparam int PEAK_LATENCY = 12;
   localparam int PACKET_CANDIDATES = 8;
+
+  // slot of period T + 2 in which the header for slice T - D is written
+  localparam int HEADER_SLOT = 4;
 
   // closing time: a slice closes to writes this many cycles before its first entry read
   localparam int CLOSE_LEAD = 4;
