@@ -10,14 +10,56 @@
     "rtl/htf_tile.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk_core", "period_ns": 7.5, "target_ns": 7.5}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "bench": null,
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "htf_tb",
+    "files": [
+      "rtl/htf_sync.sv",
+      "rtl/htf_reset_sync.sv",
+      "rtl/htf_sram.sv",
+      "rtl/htf_link_rx.sv",
+      "rtl/htf_sequencer.sv",
+      "rtl/htf_slice_merger.sv",
+      "rtl/htf_hit_router.sv",
+      "rtl/htf_peak_merger.sv",
+      "rtl/serrana_htf.sv",
+      "model/htf_model_pkg.sv",
+      "tb/htf_bench_pkg.sv",
+      "tb/htf_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_tile_0",
+    "plusargs": [
+      "+test=workload +seed=1"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/htf_model_pkg.sv",
   "macros": [],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/htf_tile/setup.tcl", "sdc": ["constraints/htf_tile_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/htf_tile/setup.tcl",
+    "sdc": [
+      "constraints/htf_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -131,7 +131,7 @@ Configuration registers
      - ``THRESHOLD[row]``
      - 4:0
      - 4
-     - used by the peak search of the next histogram
+     - a write judged in period ``T`` applies to the histogram of period ``T + 1``
    * - 0x30
      - ``DELAY``
      - 4:0
@@ -310,13 +310,11 @@ FIFO. A count restarts only when the header carrying it is written; a
 header whose packet is dropped restarts nothing, so no drop is ever lost
 from the report except by saturation.
 
-A header is written in slot ``HEADER_SLOT`` of period ``T + 2`` for slice
-``T - D``, and it carries the hit drops judged up to the cycle before. The
-first word of the packet for slice ``T - D`` appears on ``cand_data``
-(``cand_valid`` high) at most 40 cycles after slot 0 of period ``T`` when
-``cand_ready`` has been high for the previous packet. ``HEADER_SLOT`` is
-given in the RTL notes of the plan document, together with the measured
-latency.
+The header for slice ``T - D`` is written in slot 4 of period ``T + 2``
+(``HEADER_SLOT`` in ``htf_pkg``), and it carries the hit drops judged up to
+the cycle before. When the FIFO is empty, the first word of the packet is
+on ``cand_data`` (``cand_valid`` high) 37 cycles after slot 0 of period
+``T``, within the limit of 40.
 
 Restarts
 --------
