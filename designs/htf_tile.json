@@ -41,7 +41,16 @@
     "inc": [],
     "instance": "dut.u_tile_0",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=closing +seed=2",
+      "+test=time_load +seed=3",
+      "+test=slope +seed=4",
+      "+test=configuration +seed=5",
+      "+test=link_reset +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=ties +seed=8",
+      "+test=backpressure +seed=9",
+      "+test=either_way +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

@@ -239,9 +239,9 @@ number of entering votes that land on it and subtracts the number of
 expiring votes, and then clamps the result to 0 to 31 (net change, then
 clamp). A guard counter of tile ``t`` counts the same votes as the own
 counter of the neighbour tile. After a saturation a counter can stay below
-the true number of votes, for example a cell at 31 with 34 votes added
-reads 28 once six are removed, and stays low until the votes fall below
-31.
+the true number of votes. For example a cell with 34 votes added reads 31,
+and once six are removed it reads 25, three below its 28 votes. It stays low
+until it reaches 0.
 
 At the end of period ``T`` the histogram is taken as it stands after the
 last update group of ``T``, and the peak search runs on that copy.
@@ -304,7 +304,8 @@ consecutive cycles, the header first. When the header of a packet is due,
 the packet is dropped whole if the FIFO has fewer free words than the
 packet's length, counting a word that leaves on the edge ending that cycle
 as still present, and it is counted as a dropped packet. A word written into
-an empty FIFO is presented on ``cand_data`` from the next cycle. Each of the four drop
+an empty FIFO is presented on ``cand_data`` from the next cycle, and
+``cand_valid`` is high in every cycle in which the FIFO holds a word. Each of the four drop
 counts holds what happened since the last header that was written into the
 FIFO. A count restarts only when the header carrying it is written; a
 header whose packet is dropped restarts nothing, so no drop is ever lost
@@ -351,8 +352,8 @@ low.
   reset values, stored hits, histogram, packets and drop counts, and the
   time base, which starts again as after power-up. The link FIFOs are
   emptied as a whole. The links take words again once their FIFOs' core
-  side is out of reset, 4 to 8 ``clk_link`` cycles after ``rst_core_n``
-  rises.
+  side is out of reset: ``linkN_ready`` rises with the 4th to 8th rising
+  ``clk_link`` edge after ``rst_core_n`` rises.
 * ``rst_link_n`` alone empties the four link FIFOs and loses only the
   words still in them. The core keeps its time base, configuration, stored
   hits and histogram, and packets go on. On the core side the link reset
@@ -360,7 +361,8 @@ low.
   taking words, then sets the FIFO's read pointer to its write pointer. The
   write pointer and storage are held, not cleared, so no old word is ever
   taken again. ``linkN_ready`` rises only after the core side has
-  acknowledged, 4 to 8 ``clk_link`` cycles after ``rst_link_n`` rises.
+  acknowledged, with the 4th to 8th rising ``clk_link`` edge after
+  ``rst_link_n`` rises.
 
 Test
 ----

@@ -161,7 +161,7 @@ module htf_hit_router
 
       htf_clock_gate u_gate (
         .clk(clk_core),
-        .enable(slot_reach[index][tile]),
+        .enable(slot_reach[index][tile] || !core_rst_n),
         .test_enable(scan_en),
         .gated_clk(phi_clk)
       );
@@ -213,7 +213,7 @@ module htf_hit_router
 
       htf_clock_gate u_gate (
         .clk(clk_core),
-        .enable(|slot_reach[index][side * SIDE_TILES +: SIDE_TILES]),
+        .enable(|slot_reach[index][side * SIDE_TILES +: SIDE_TILES] || !core_rst_n),
         .test_enable(scan_en),
         .gated_clk(slope_clk)
       );
@@ -231,7 +231,7 @@ module htf_hit_router
 
     htf_clock_gate u_threshold_gate (
       .clk(clk_core),
-      .enable(slot == BOUNDARY_SLOT),
+      .enable(slot == BOUNDARY_SLOT || !core_rst_n),
       .test_enable(scan_en),
       .gated_clk(threshold_clk)
     );

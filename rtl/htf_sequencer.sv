@@ -130,7 +130,7 @@ module htf_sequencer
 
     htf_clock_gate u_gate (
       .clk(clk_core),
-      .enable(radius_write[layer]),
+      .enable(radius_write[layer] || !core_rst_n),
       .test_enable(scan_en),
       .gated_clk(radius_clk)
     );
@@ -150,7 +150,7 @@ module htf_sequencer
 
   htf_clock_gate u_step_gate (
     .clk(clk_core),
-    .enable(step_write),
+    .enable(step_write || !core_rst_n),
     .test_enable(scan_en),
     .gated_clk(step_clk)
   );
@@ -167,7 +167,7 @@ module htf_sequencer
 
   htf_clock_gate u_threshold_gate (
     .clk(clk_core),
-    .enable(|threshold_write),
+    .enable(|threshold_write || !core_rst_n),
     .test_enable(scan_en),
     .gated_clk(threshold_clk)
   );
@@ -324,7 +324,7 @@ module htf_sequencer
 
   htf_clock_gate u_geometry_gate (
     .clk(clk_core),
-    .enable(slot == GEOMETRY_COPY_SLOT && period_cleared),
+    .enable((slot == GEOMETRY_COPY_SLOT && period_cleared) || !core_rst_n),
     .test_enable(scan_en),
     .gated_clk(geometry_clk)
   );
@@ -343,7 +343,7 @@ module htf_sequencer
 
   htf_clock_gate u_effective_threshold_gate (
     .clk(clk_core),
-    .enable(slot == THRESHOLD_COPY_SLOT),
+    .enable(slot == THRESHOLD_COPY_SLOT || !core_rst_n),
     .test_enable(scan_en),
     .gated_clk(effective_threshold_clk)
   );

@@ -83,7 +83,7 @@ module htf_tile
 
     htf_clock_gate u_gate (
       .clk(clk_core),
-      .enable(valid_in[slot]),
+      .enable(valid_in[slot] || !rst_n),
       .test_enable(scan_en),
       .gated_clk(slot_clk)
     );

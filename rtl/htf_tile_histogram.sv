@@ -19,7 +19,7 @@ module htf_tile_histogram
     logic row_enable;
     logic row_clk;
 
-    assign row_enable = clear || vote_valid[0][row] || vote_valid[1][row] || vote_valid[2][row] || vote_valid[3][row];
+    assign row_enable = !rst_n || clear || vote_valid[0][row] || vote_valid[1][row] || vote_valid[2][row] || vote_valid[3][row];
 
     htf_clock_gate u_gate (
       .clk(clk),

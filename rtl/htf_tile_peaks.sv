@@ -90,7 +90,7 @@ module htf_tile_peaks
 
   htf_clock_gate u_shadow_gate (
     .clk(clk),
-    .enable(copy),
+    .enable(copy || !rst_n),
     .test_enable(scan_en),
     .gated_clk(shadow_clk)
   );
