@@ -368,8 +368,12 @@ Test
 ----
 
 ``scan_en`` high shifts all chains and enables every clock gate.
-``test_mode`` high makes both internal resets follow the reset ports
-directly, bypassing their synchronizers. Chain ``2 t + c`` (``t`` = 0 to
+``test_mode`` high makes every internal reset (the outputs of the three
+reset synchronizers and the tile resets) follow the reset ports directly.
+In shift, ``scan_en`` and ``test_mode`` are high, both resets are held high
+and both clocks run at up to 25 MHz (40 ns). Chain 15 shifts on
+``clk_link`` and the others on ``clk_core``. The length of each chain
+follows from the netlist. Chain ``2 t + c`` (``t`` = 0 to
 5, ``c`` = 0 or 1) runs through tile ``t``, chains 12 to 14 through the
 top's ``clk_core`` flops and chain 15 through its ``clk_link`` flops. In
 the RTL the scan outputs are tied low and the chains are inserted by the
@@ -442,7 +446,9 @@ group's net change. ``ctl_clear`` and ``ctl_threshold`` are ignored without
 given, since the router has already clamped it. Candidate 0 is the best, in
 the order count, column, row. The count, column and row of a candidate whose
 ``peak_valid`` bit is low read zero. The outputs hold until the next
-``peak_strobe``.
+``peak_strobe``. While ``rst_n`` is low, ``peak_strobe``, ``peak_valid``
+and the candidate fields are low, and they stay so until the first strobe
+after it.
 
 ``peak_strobe`` and the candidates it presents are updated at the 12th
 rising edge (``PEAK_LATENCY`` in ``htf_pkg``) after the edge at which the

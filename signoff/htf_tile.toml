@@ -13,3 +13,25 @@ sdc = ["constraints/htf_tile_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/htf_tile_shift.sdc"]
+
+# Tile ports meet a register at the tile edge. The top's wires get 4.5 ns
+# of the 7.5 ns period on either side.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 24.0]
+output_ns = [0.0, 24.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# The top's SRAMs, for the bench that tests the tile where it stands
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

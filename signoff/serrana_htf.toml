@@ -22,4 +22,24 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "htf_tile"
 lef = "build/htf_tile/htf_tile.lef"
 gds = "build/htf_tile/final.gds"
-lib = { slow = "build/htf_tile/htf_tile_slow.lib", typical = "build/htf_tile/htf_tile_typ.lib", fast = "build/htf_tile/htf_tile_fast.lib" }
+lib = { slow = "build/htf_tile/htf_tile_slow.lib", typical = "build/htf_tile/htf_tile_typical.lib", fast = "build/htf_tile/htf_tile_fast.lib" }
+
+# Drive and load at every port, as the chip's top level gives them
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Scan ports in functional mode, on their chains' clocks
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# Scan shift at 25 MHz: 60% of the period outside the block
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 24.0]
+output_ns = [0.0, 24.0]
