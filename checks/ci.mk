@@ -1,0 +1,33 @@
+# Checks run on every landing: the test command that README gives is `make ci`
+
+SIGNOFF_JOBS ?= 8
+
+.PHONY: ci ci-function ci-model ci-early ci-targets
+
+ci: ci-function ci-model ci-early ci-targets
+
+# Lock, design rules, bench and mutants at both levels; the tile is tested
+# where it stands, through the top's bench
+ci-function:
+	signoff run signoff/htf_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/ci/htf_tile
+	signoff run signoff/serrana_htf.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/ci/serrana_htf
+
+# Model unit tests and the crossbar routing sweep at 24, 32 and 40 columns
+ci-model:
+	mkdir -p build/model/test build/model/sweep
+	verilator --binary -j 4 -Wno-fatal --Mdir build/model/test --top-module htf_model_test model/htf_model_pkg.sv tests/model/htf_model_test.sv
+	build/model/test/Vhtf_model_test
+	verilator --binary -j 4 -Wno-fatal --Mdir build/model/sweep --top-module htf_routing_sweep model/htf_model_pkg.sv tests/model/htf_routing_sweep.sv
+	build/model/sweep/Vhtf_routing_sweep
+
+# Constraints and taps of the placed tile, and of the top's synthesized
+# netlist against the placed tile's views
+ci-early: tile-place tile-views top-synth
+	signoff run signoff/htf_tile.toml --early build/htf_tile/placed.odb -j $(SIGNOFF_JOBS) --out build/ci/htf_tile.early
+	signoff run signoff/serrana_htf.toml --early build/serrana_htf/synth.v -j $(SIGNOFF_JOBS) --out build/ci/serrana_htf.early
+
+# Floorplan and scan targets of the placed tile, and the bad-input case
+# that must make that check fail
+ci-targets: tile-place
+	checks/targets.sh htf_tile
+	tests/cases/tile_pin_east.sh

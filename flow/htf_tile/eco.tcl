@@ -1,0 +1,106 @@
+# ECO on the finished tile: repair on extracted parasitics, then incremental routing
+source flow/lib/session.tcl
+set_thread_count 6
+
+read_design_db $out/final.odb
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+# Sign-off's own parasitics, from its folder in PARASITICS, at maximum RC
+# for the slow corner and minimum for the fast one. Extracting here instead
+# would drop the router's patches from the database.
+foreach corner $corner_names {
+  read_spef -corner $corner $::env(PARASITICS)/$corner_suffix($corner).spef
+}
+
+# Every signal net's pins, with their cells' masters and places, so that
+# the nets that the repair touches can be found afterwards
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins [$net getName] [lsort [lmap pin [$net getITerms] {
+      set cell [$pin getInst]
+      list [$cell getName] [[$pin getMTerm] getName] [[$cell getMaster] getName] [$cell getLocation] [$cell getOrient]
+    }]]
+  }
+  return $pins
+}
+
+set block_db [ord::get_db_block]
+set pins_before [net_pins]
+set masters [dict create]
+foreach cell [$block_db getInsts] {
+  dict set masters [$cell getName] [[$cell getMaster] getName]
+}
+
+# repair
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup_margin 0.0 -hold_margin 0.05
+
+# Cells that are unchanged are locked while the new and resized ones are
+# legalized.
+set locked {}
+foreach cell [$block_db getInsts] {
+  set name [$cell getName]
+  if {[$cell getPlacementStatus] ne "PLACED"} continue
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$cell getMaster] getName]} continue
+  $cell setPlacementStatus LOCKED
+  lappend locked $cell
+}
+detailed_placement
+foreach cell $locked {
+  $cell setPlacementStatus PLACED
+}
+
+# The detailed routes of the touched nets are removed, so that the router
+# builds them again from the new guides.
+set touched 0
+dict for {name pins} [net_pins] {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+  set wire [[$block_db findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+utl::info FLW 90 "ECO: $touched nets touched"
+
+if {$touched} {
+  set route_options [list -output_drc $out/eco_drc.rpt -verbose 1]
+  detailed_route {*}$route_options
+  set round 0
+  while {[check_antennas -report_file $out/eco_antennas.rpt] && $round < 3} {
+    repair_antennas sg13g2_antennanp -ratio_margin 20
+    detailed_route {*}$route_options
+    incr round
+  }
+  set report [open $out/eco_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+  utl::info FLW 91 "ECO detailed route: $markers markers, $round antenna rounds"
+}
+
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+check_supplies
+
+write_db $out/eco.odb
+write_def $out/eco.def
+write_verilog -remove_cells $fill_cells $out/eco.v
+
+# timing on a fresh extraction
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/eco.spef
+foreach corner $corner_names {
+  read_spef -corner $corner $out/eco.spef
+}
+report_stage eco

@@ -1,0 +1,75 @@
+# Routing stage: antenna cells at the inputs, global route, antenna repair and detailed route
+source flow/lib/session.tcl
+set_thread_count 6
+
+read_design_db $out/cts.odb
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set top_layer [lindex [split $signal_layers -] end]
+
+# A hardened block's abstract carries no antenna figures, so at the level
+# above, the wires into its inputs could break the rule unseen. Each input
+# gets a diode of its own beside its pin.
+set block_db [ord::get_db_block]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set core [$block_db getCoreArea]
+set count 0
+foreach port [$block_db getBTerms] {
+  if {[$port getIoType] ne "INPUT"} continue
+  set cell [odb::dbInst_create $block_db $diode input_antenna_$count]
+  $cell setLocation [$core xMin] [[$port getBBox] yMin]
+  $cell setPlacementStatus PLACED
+  [$cell findITerm A] connect [$port getNet]
+  incr count
+}
+global_connect
+detailed_placement
+check_placement -verbose
+utl::info FLW 70 "$count antenna cells at the input pins"
+
+# Metal2 holds most of the pin access, and crowding it slows detailed
+# routing more than anything else, so global routing leaves it two thirds
+# free. Metal3 is kept as sparse only where Metal5 can take its load.
+set_global_routing_layer_adjustment Metal2 0.65
+if {$top_layer eq "Metal5"} {
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4-Metal5 0.15
+} else {
+  set_global_routing_layer_adjustment Metal3-$top_layer 0.15
+}
+
+# global route, which stops the stage if it overflows
+utl::teeStringBegin
+global_route -congestion_report_file $out/route_congestion.rpt -verbose
+set text [utl::teeStringEnd]
+set summary [lindex [regexp -all -inline -line {^Total\s.*$} $text] end]
+if {![regexp {(\d+)\s*$} $summary -> overflow]} {
+  utl::error FLW 71 "no overflow total in the global route report"
+}
+utl::info FLW 72 "global route: overflow $overflow"
+
+# antennas on the global route
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose
+estimate_parasitics -global_routing
+report_stage global_route
+
+# detailed route, then up to three rounds of antenna repair
+set route_options [list -output_drc $out/route_drc.rpt -verbose 1]
+detailed_route {*}$route_options
+set round 0
+while {[check_antennas -report_file $out/route_antennas.rpt] && $round < 3} {
+  repair_antennas sg13g2_antennanp -ratio_margin 20
+  detailed_route {*}$route_options
+  incr round
+}
+
+# The router's report lists one violation for each marker left.
+set report [open $out/route_drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+utl::info FLW 73 "detailed route: $markers markers, $round antenna rounds"
+
+write_db $out/routed.odb

@@ -1,0 +1,122 @@
+# Strip floorplan: three tiles on each side of the centre, four SRAMs in the centre
+
+set block_db [ord::get_db_block]
+set dbu [$block_db getDbUnitsPerMicron]
+set site 0.48
+set row 3.78
+
+proc snap {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+# macro sizes
+set tile_master [[ord::get_db] findMaster htf_tile]
+set sram_master [[ord::get_db] findMaster $sram]
+set tile_width [expr {double([$tile_master getWidth]) / $dbu}]
+set tile_height [expr {double([$tile_master getHeight]) / $dbu}]
+set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
+set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
+
+# centre width from the cells and SRAMs at the target utilisation, and at
+# least two SRAMs and their gap side by side
+set cell_area 0.0
+foreach inst [$block_db getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+set sram_area [expr {4 * $sram_width * $sram_height}]
+set margin [expr {21 * $site}]
+set bottom [expr {3 * $row}]
+set centre_width [expr {max(($cell_area + $sram_area) / $utilisation / $tile_height, 2 * ($sram_width + $sram_halo) + $sram_gap)}]
+set centre_width [snap $centre_width $site]
+set channel [snap $channel $site]
+set die_width [expr {2 * $margin + 6 * $tile_width + 6 * $channel + $centre_width}]
+utl::info FLW 20 [format "cell area %.0f um2, centre %.2f um wide, die %.2f x %.2f um" $cell_area $centre_width $die_width $die_height]
+
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $bottom [expr {$die_width - $margin}] [expr {$bottom + [snap $tile_height $row]}]]
+
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Tiles, west to east. The west tiles are mirrored so that every tile has
+# its pins on the edge that faces the centre.
+set centre_west [expr {$margin + 3 * ($tile_width + $channel)}]
+set centre_east [expr {$centre_west + $centre_width}]
+for {set tile 0} {$tile < 6} {incr tile} {
+  if {$tile < 3} {
+    set x [expr {$margin + $tile * ($tile_width + $channel)}]
+    set orient MY
+  } else {
+    set x [expr {$centre_east + $channel + ($tile - 3) * ($tile_width + $channel)}]
+    set orient R0
+  }
+  place_macro -macro_name u_tile_$tile -location [list $x $bottom] -orientation $orient
+}
+
+# SRAMs: links 0 and 1 along the south edge, pins facing north, and links
+# 2 and 3 along the north edge, pins facing south, with the gap between the
+# two of a row at the centre.
+set middle [expr {($centre_west + $centre_east) / 2}]
+set west_x [snap [expr {$middle - $sram_gap / 2 - $sram_width}] $site]
+set east_x [snap [expr {$middle + $sram_gap / 2}] $site]
+set north_y [expr {$bottom + [snap $tile_height $row] - $sram_height}]
+place_macro -macro_name u_sram_0.u_macro -location [list $west_x $bottom] -orientation MX
+place_macro -macro_name u_sram_1.u_macro -location [list $east_x $bottom] -orientation MX
+place_macro -macro_name u_sram_2.u_macro -location [list $west_x $north_y] -orientation R0
+place_macro -macro_name u_sram_3.u_macro -location [list $east_x $north_y] -orientation R0
+
+foreach inst [$block_db getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# No rows under the macros, their halos or the channels between the tiles
+cut_rows -halo_width_x [expr {$channel / 2}] -halo_width_y $sram_halo
+
+# Pins. The hit links enter through the gap of the south SRAM row and the
+# candidates and scan leave through the gap of the north row, each edge
+# with its clock in the middle.
+proc spread_pins {names clock x0 x1 y} {
+  global pin_layer
+  set half [expr {[llength $names] / 2}]
+  set ordered [concat [lrange $names 0 [expr {$half - 1}]] [list $clock] [lrange $names $half end]]
+  set step [expr {($x1 - $x0) / ([llength $ordered] - 1)}]
+  set index 0
+  foreach name $ordered {
+    set x [expr {round(($x0 + $index * $step) / 0.48) * 0.48}]
+    place_pin -pin_name $name -layer $pin_layer -location [list $x $y] -pin_size {0.2 0.8} -force_to_die_boundary
+    incr index
+  }
+}
+
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set matched [lmap bterm [[ord::get_db_block] getBTerms] {
+      set name [$bterm getName]
+      if {![string match $pattern $name]} continue
+      set name
+    }]
+    lappend names {*}[lsort -dictionary $matched]
+  }
+  return $names
+}
+
+set gap_west [expr {$west_x + $sram_width + $sram_halo}]
+set gap_east [expr {$east_x - $sram_halo}]
+set south [port_names {rst_link_n link0_* link1_* link2_* link3_*}]
+set north [port_names {rst_core_n cand_* scan_en test_mode scan_in* scan_out*}]
+spread_pins $south clk_link $gap_west $gap_east 0
+spread_pins $north clk_core $gap_west $gap_east $die_height
+
+set placed [expr {[llength $south] + [llength $north] + 2}]
+if {$placed != [llength [$block_db getBTerms]]} {
+  utl::error FLW 21 "pin groups cover $placed of [llength [$block_db getBTerms]] ports"
+}

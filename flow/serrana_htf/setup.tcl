@@ -1,0 +1,46 @@
+# serrana_htf settings
+
+set top serrana_htf
+set clock_period 7.5
+set sdc_func constraints/serrana_htf_func.sdc
+set free_ports {scan_en}
+
+# synthesis, with the tile hardened on its own and read as its netlist's ports
+set sram RM_IHPSG13_2P_256x32_c2_bm_bist
+set synth_black_boxes {build/htf_tile/synth.v}
+set synth_libs [list $sram_dir/lib/${sram}_$sram_suffix(slow).lib]
+
+# hard macros, by corner
+set macro_views [dict create \
+  slow [list $sram_dir/lib/${sram}_$sram_suffix(slow).lib build/htf_tile/htf_tile_slow.lib] \
+  fast [list $sram_dir/lib/${sram}_$sram_suffix(fast).lib build/htf_tile/htf_tile_fast.lib]]
+set macro_lefs [list $sram_dir/lef/$sram.lef build/htf_tile/htf_tile.lef]
+
+# floorplan
+set utilisation 0.46
+set die_height 940.0
+set channel 20.0
+set sram_gap 250.0
+set sram_halo 10.0
+
+# routing layers, Metal5 crossing the tiles
+set signal_layers Metal2-Metal5
+set clock_layers Metal3-Metal5
+set pin_layer Metal4
+
+# placement
+set place_density 0.60
+
+# scan chains by clock domain, each from its scan-in port to its scan-out port
+set scan_enable scan_en
+set scan_chains {
+  clk_core {
+    {scan_in[12] scan_out[12]}
+    {scan_in[13] scan_out[13]}
+    {scan_in[14] scan_out[14]}
+  }
+  clk_link {
+    {scan_in[15] scan_out[15]}
+  }
+}
+set scan_band 37.8

@@ -1,0 +1,47 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Times are
+at the slow corner with the functional SDC and ideal clocks. Hold is at the
+fast corner, before any hold repair. Overflow is the global router's total
+on the placed block. No run has reached routing, so there is no DRC count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Block
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - Cell area (um2)
+   * - `01 <01_tile_first_placement.rst>`_
+     - htf_tile
+     - detailed placement
+     - -0.242
+     - -12.8
+     - 0.088
+     - not run
+     - 531,527
+   * - `02 <02_tile_placement.rst>`_
+     - htf_tile
+     - detailed placement
+     - -0.057
+     - -1.2
+     - 0.088
+     - 0
+     - 335,856
+   * - `03 <03_top_placement.rst>`_
+     - serrana_htf
+     - detailed placement
+     - -0.146
+     - -3.0
+     - -0.626
+     - 70,196
+     - 484,800
+
+The placed tile of run 02 (``make tile-image``):
+
+.. image:: htf_tile_placed.png
