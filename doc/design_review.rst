@@ -35,7 +35,7 @@ or run that covers it. Bench runs are named by their plusargs.
      - ``TIME_LOAD`` sets the period number at a boundary (a restart). The
        integration notes require the TDC tick to come from the reference of
        ``clk_core``.
-     - Bench run ``test=timeload``.
+     - Bench run ``test=time_load``.
    * - R3
      - Below 32 columns a hit can vote in a tile that neither end vote
        reaches, and from 28 to 31 columns it can reach three tiles.
@@ -51,7 +51,7 @@ or run that covers it. Bench runs are named by their plusargs.
      - Geometry writes clear only the counters and suppress four expiries.
        ``DELAY`` and ``TIME_LOAD`` writes also discard stored hits and count
        the ones not yet entered as late.
-     - Bench run ``test=config``.
+     - Bench run ``test=configuration``.
    * - R5
      - A link reset alone, asserted just before a ``clk_core`` edge, moves
        the FIFO read side inside the read register's setup window.
@@ -59,7 +59,7 @@ or run that covers it. Bench runs are named by their plusargs.
      - The link reset reaches the core side through a synchronizer for
        assertion as well as release; the core side stops taking words and
        then moves its pointer.
-     - Bench run ``test=resets`` (link reset at many phases).
+     - Bench run ``test=link_reset`` (link reset at many phases).
    * - R6
      - Two links write one register on the same ``clk_link`` edge, or a
        write lands near a boundary, and the outcome depends on the phase of
@@ -68,7 +68,7 @@ or run that covers it. Bench runs are named by their plusargs.
      - The specification gives the judgement delay as 2 to 5 core cycles
        and states which outcomes are allowed.
      - The bench keeps ordinary stimulus clear of those windows; run
-       ``test=windows`` aims at them and accepts either outcome.
+       ``test=either_way`` aims at them and accepts either outcome.
    * - R7
      - Equal counts in one tile and column but different rows had no order,
        and the unused half of the last packet word was not stated.
@@ -110,18 +110,39 @@ or run that covers it. Bench runs are named by their plusargs.
      - The write pointer and storage are not cleared by ``rst_link_n``. The
        core side sets its read pointer to the synchronized write pointer
        and acknowledges, and ready waits for the acknowledgement.
-     - Bench run ``test=resets``.
+     - Bench run ``test=link_reset``.
    * - S2
      - After a core reset in mid-packet a receiver takes the next headers
        as candidates, because a header could not be told from a candidate
        word.
      - moderate
      - Header bits 31:27 are zero; a candidate's count is never zero.
-     - Bench run ``test=resets`` (receiver resynchronizes on the header
-       pattern).
+     - Bench run ``test=core_reset`` (the receiver resynchronizes on the
+       header pattern).
    * - S3
      - Hit-drop counts were restarted by a header whose packet was then
        dropped, so they were never reported.
      - moderate
      - A count restarts only when its header is written into the FIFO.
      - Bench run ``test=backpressure``.
+   * - S4
+     - Clock-gated registers with a reset value kept their start value when
+       the reset was low from power-up, because an asynchronous reset with
+       no falling edge never reached them while their gate was closed. The
+       thresholds then read 0 instead of 4.
+     - moderate
+     - Every clock gate is held open while the reset of its registers is
+       asserted, so those registers also take their reset value on a clock
+       edge.
+     - Bench run ``test=time_load`` (relies on the reset thresholds); the
+       gate-level runs start from random states.
+   * - S5
+     - The plan gave the tile's peak search 2,600 cells. The neighbour
+       comparisons alone need one comparator per column pair and row, and
+       the search eight row trees, so the tile came out at 27,000 cells at
+       32 columns.
+     - moderate
+     - The column count was set to 24, the accepted value nearest the
+       planned 16,500 cells, and the floorplan was derived from the
+       measured area.
+     - First synthesis at 24, 32 and 40 columns (plan document).
