@@ -136,6 +136,46 @@ measured figures of the first synthesis, are:
    * - top: sequencer, resets and clock gates
      - 600
 
+The first synthesis (Yosys, slow corner, plain flops) measured the tile at
+three column counts and the top once:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Columns
+     - Cells
+     - Flops
+     - Area (um2)
+   * - tile
+     - 24
+     - 21,520
+     - 2,212
+     - 286,600
+   * - tile
+     - 32
+     - 26,973
+     - 2,788
+     - 361,900
+   * - tile
+     - 40
+     - 32,792
+     - 3,347
+     - 438,100
+   * - top, tiles and SRAMs aside
+     -
+     - 18,757
+     - 4,443
+     - 369,700
+
+At 32 columns the counter array and its update take about 13,600 cells and
+the shadow and peak search about 11,500, against the plan's 10,500 and
+4,000. The search needs one comparator per neighbouring column pair and
+eight row trees, which the plan had not counted. We set ``TILE_COLUMNS`` to
+24, the accepted value nearest the planned 16,500 cells, so the six tiles
+cover 144 columns. The top is close to its estimate in flops but carries
+more logic around the merger and the router.
+
 Floorplan
 ---------
 
@@ -144,9 +184,11 @@ each side of the centre region, each facing the centre: the east tiles are
 placed R0 and the west tiles MY, and every tile has its pins on its west
 edge on Metal3, within the height of the centre's logic band.
 
-Tile outline. At 16,500 cells and 21 um2 a placed cell (after the tree and
-repair) a tile needs 347,000 um2 of cells, so 598,000 um2 of core at 58%.
-With a height matched to the centre region this gives about 650 x 920 um.
+Tile outline. The plan assumed 16,500 cells at 21 um2 a placed cell,
+347,000 um2 of cells and about 650 x 920 um at 58%. The flow now sets the
+outline from the synthesized cell area with scan flops: at 24 columns that
+is 324,000 um2, so 559,000 um2 of core at 58%, or 641 x 920 um with a
+10 um margin (run 02).
 
 Centre region. The top is mostly flops (about 4,100 scan flops at
 63.5 um2), so its 15,000 cells take about 380,000 um2. With four SRAMs of
@@ -158,7 +200,9 @@ south gap and the candidate pins leave through the north gap, so both are
 in the centre third of the die.
 
 Die. Six tiles of 650 um, the centre of 1,770 um and six channels of 20 um
-give about 5,790 x 940 um (5.4 mm2, 6.2:1). Channels hold no top cells, so
+give about 5,790 x 940 um (5.4 mm2, 6.2:1). From the measured top (434,600
+um2 of cells with scan flops) the centre is 1,936 um wide at 46%, and the
+die comes to 5,925 x 940 um (5.6 mm2, 6.3:1, run 03). Channels hold no top cells, so
 they can be narrow. The top routes on Metal1 to Metal5, and its Metal5
 crosses the near tiles to reach the far ones, so the tile abstract must keep
 Metal5 open apart from the grid's via pads. With a Metal5 pitch of about
