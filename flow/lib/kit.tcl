@@ -12,7 +12,11 @@ set corner_suffix(fast) fast_1p32V_m40C
 set sram_suffix(slow) slow_1p08V_125C
 set sram_suffix(fast) fast_1p32V_m55C
 
-foreach corner $corner_names {
+# The typical corner is only for the tile's third timing view.
+set corner_suffix(typical) typ_1p20V_25C
+set sram_suffix(typical) typ_1p20V_25C
+
+foreach corner [concat $corner_names typical] {
   set cell_lib($corner) $platform_dir/lib/sg13g2_stdcell_$corner_suffix($corner).lib
 }
 
