@@ -373,7 +373,9 @@ reset synchronizers and the tile resets) follow the reset ports directly.
 In shift, ``scan_en`` and ``test_mode`` are high, both resets are held high
 and both clocks run at up to 25 MHz (40 ns). Chain 15 shifts on
 ``clk_link`` and the others on ``clk_core``. The length of each chain
-follows from the netlist. Chain ``2 t + c`` (``t`` = 0 to
+follows from the netlist. In functional mode the scan ports have 3.0 ns of
+the 7.5 ns period outside the block, and in shift 24 ns of the 40 ns
+period. Chain ``2 t + c`` (``t`` = 0 to
 5, ``c`` = 0 or 1) runs through tile ``t``, chains 12 to 14 through the
 top's ``clk_core`` flops and chain 15 through its ``clk_link`` flops. In
 the RTL the scan outputs are tied low and the chains are inserted by the
@@ -382,8 +384,10 @@ flow.
 Tile interface
 --------------
 
-The tile ``htf_tile`` is hardened once and placed six times. Every input
-and output is registered at the tile edge.
+The tile ``htf_tile`` is hardened once and placed six times. Every data
+input and output is registered at the tile edge. ``rst_n`` resets every
+tile register asynchronously and must meet recovery within 3 ns of the
+period.
 
 .. list-table::
    :header-rows: 1

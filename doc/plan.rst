@@ -223,8 +223,8 @@ storage and the configuration, with ``scan_en`` as test enable.
 
 The two clocks are asynchronous. Every crossing is a Gray pointer or a
 level through ``htf_sync``, or FIFO storage read under a synchronized
-pointer, and each is bounded by a maximum delay of one destination period
-with its hold check removed.
+pointer, and each is bounded by one core period (7.5 ns, the shorter of the
+two) with its hold check removed.
 
 Power
 -----
