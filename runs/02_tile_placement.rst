@@ -4,8 +4,8 @@ Tile, placement at 7.5 ns
 With the current RTL the tile synthesizes to 21,965 cells and 2,212
 flops (292,100 um2, 324,300 um2 once the flops are scan flops). The outline
 from 58% is 641.28 x 920 um, which matches the plan's 650 x 920 um. This
-run is ``make tile-place tile-congestion`` from a clean build, with the
-scan enable freed and timed as in the flow (run 01).
+run is ``make tile-place tile-congestion``, with the scan enable freed and
+timed as in the flow (run 01).
 
 Placement closes at the slow corner with ideal clocks, scan flops, clock
 gates, derating and uncertainty in. The worst endpoint in the flow's report
@@ -62,6 +62,10 @@ adjustment. Area is 335,856 um2 of cells in 590,000 um2 of die (60% of the core)
 two scan chains hold 1,106 flops each.
 
 The abstract keeps 84% of the tile's height open on Metal5 for the top.
+``signoff run signoff/htf_tile.toml --early build/htf_tile/placed.odb``
+passes lock, sdc (20 items), constrained (19) and exceptions (3) in both
+modes.
+
 Not checked here: the clock tree, hold repair, routing and every sign-off
 check. The timing models are written from the placed tile with ideal
 clocks, so the top sees no insertion delay yet.

@@ -34,48 +34,54 @@ Three problems came up on the way and were fixed before this run.
      - -3081.8
      - -0.604
    * - global placement, scan stitched
-     - -38.812
-     - -154272.9
-     - -0.615
+     - -41.391
+     - -158373.0
+     - -0.612
    * - repair
-     - -0.164
-     - -0.4
-     - -0.615
+     - -0.092
+     - -0.2
+     - -0.612
    * - detailed placement
-     - -0.146
-     - -3.0
-     - -0.626
+     - -0.075
+     - -0.1
+     - -0.614
 
 The remaining setup misses are the scan enable into the tiles' models
-(``u_tile_0/scan_en``, -0.15 ns), a bound that exists only in the flow.
-The worst register path is in the hit router's slope and target stage, at
-+0.21 ns::
+(``u_tile_0/scan_en``, -0.07 ns), a bound that exists only in the flow.
+The worst register path runs from a link's word register through the
+judgement of the hit to a drop counter, at +0.04 ns. The hit router's slope
+and target stage is next, at +0.11 ns::
 
-   Startpoint: u_hit_router.slope_high[25]_reg
-   Endpoint: u_hit_router.target_highest[27]_reg
-     3    0.01    0.12    0.35    0.35 ^ u_hit_router.slope_high[25]_reg/Q (sg13g2_sdfrbpq_1)
-     4    0.02    0.49    0.54    3.28 ^ _16336_/Y (sg13g2_nor4_1)
-     2    0.01    0.26    0.37    6.48 v _18518_/Y (sg13g2_nand4_1)
-     1    0.00    0.11    0.23    6.71 v _26012_/Y (sg13g2_xnor2_1)
-                                  0.21   slack (MET)
+   Startpoint: g_link[2].u_link_rx.word[7]_reg
+   Endpoint: discarded[8]_reg
+     2    0.07    0.46    0.61    0.61 ^ g_link[2].u_link_rx.word[7]_reg/Q (sg13g2_sdfrbpq_1)
+     8    0.10    0.61    0.65    1.26 ^ fanout12726/X (sg13g2_buf_1)
+     8    0.05    0.71    0.70    2.44 ^ _15473_/Y (sg13g2_nor2_1)
+     1    0.01    0.12    0.22    6.88 v _15660_/Y (sg13g2_a21oi_1)
+                                  0.04   slack (MET)
 
 Hold is not repaired before the clock tree. Its worst is the SRAMs' data
 inputs (``u_sram_1.u_macro/A_DIN[0]``, -0.25 ns at the fast corner).
 
-The global route does not fit. It ends with 70,196 overflow, 68,700 of it
+The global route does not fit. It ends with 70,130 overflow, 67,986 of it
 on Metal3, and every overflowed cell lies over a tile, none in the
 centre::
 
-   Metal3          348514        211867           60.79%             3 /  1 / 68700
-   Metal5          345082         72179           20.92%             2 /  0 / 1423
+   Metal3          348514        212751           61.05%             3 /  1 / 67986
+   Metal5          345082         71753           20.79%             2 /  0 / 2047
 
-Metal3 is covered over the tiles, and Metal5 above them is only 21% used,
-so the nets to the far tiles are kept on the pins' layer instead of being
-lifted to Metal5. Moving the tile's via pads from obstructions into its
-supply pins, so that the router takes them one by one, did not change the
-figure. This is open and is the first thing to settle before routing the
-top.
+Metal3 is covered over the tiles, and Metal5 is only 21% used over the
+whole die, so it looks as if the nets to the far tiles stay on the pins'
+layer instead of being lifted to Metal5. The markers report zero
+horizontal capacity in 9,726 cells over the tiles, some of them clear of
+any via pad. Moving the tile's via pads from obstructions into its supply
+pins, so that the router takes them one by one, did not change the figure.
+This is open and is the first thing to settle before routing the top.
 
-Not checked: the clock tree, hold repair, routing, and all sign-off checks.
-The tile models have ideal clocks, so the top's figures at the tile pins
+``signoff run signoff/serrana_htf.toml --early`` on the placed database
+passes lock, sdc (21 items), constrained (19) and exceptions (3). It
+notes that the reset ports are timed by their ``set_max_delay`` alone.
+
+Not checked: the clock tree, hold repair, routing, and the other sign-off
+checks. The tile models have ideal clocks, so the top's figures at the tile pins
 are estimates.

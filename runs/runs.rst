@@ -36,11 +36,11 @@ on the placed block. No run has reached routing, so there is no DRC count.
    * - `03 <03_top_placement.rst>`_
      - serrana_htf
      - detailed placement
-     - -0.146
-     - -3.0
-     - -0.626
-     - 70,196
-     - 484,800
+     - -0.075
+     - -0.1
+     - -0.614
+     - 70,130
+     - 484,900
 
 The placed tile of run 02 (``make tile-image``):
 
