@@ -43,3 +43,10 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 24.0]
 output_ns = [0.0, 24.0]
+
+# Scan chains are stitched by the flow after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the flow after global placement"

@@ -28,8 +28,8 @@ RTL of commit 4a5b6ed.
 | target | limit | measured | source |
 |---|---|---|---|
 | clk_core setup, tile | 7.5 ns, WNS >= 0 at sign-off (>= -0.375 ns at placement) | WNS -0.057 ns, TNS -1.2 ns after detailed placement | run 02 |
-| clk_core setup, top | as above | WNS -0.146 ns, TNS -3.0 ns after detailed placement | run 03 |
-| hold, top | >= 0 at the fast corner | -0.626 ns before hold repair | run 03 |
+| clk_core setup, top | as above | WNS -0.075 ns, TNS -0.1 ns after detailed placement | run 03 |
+| hold, top | >= 0 at the fast corner | -0.614 ns before hold repair (SRAM `A_DIN`) | run 03 |
 | throughput | one slice of 32 hits every 16 cycles | 16 cycles (`bench_slice_cycles`) | bench, workload |
 | latency, first read to first packet word | 40 cycles | 37 cycles (`bench_latency_cycles`) | bench, workload |
 | tile size | 16,500 cells (planned), TILE_COLUMNS 24 to 40 | 21,965 cells, 2,212 flops, 292,100 um2 at TILE_COLUMNS = 24 (26,973 at 32, 32,792 at 40) | first synthesis |
@@ -37,7 +37,7 @@ RTL of commit 4a5b6ed.
 | tile utilisation | 58% | outline from 58% of the synthesized area (641 x 920 um); 60.3% placed | run 02 |
 | centre utilisation | 46% | centre 1,936 um wide from 46%; die 5,925 x 940 um (6.3:1) | run 03 |
 | channels | at most 30 um | 20.16 um | run 03 |
-| global route overflow, top | 0 | 70,196 | run 03, open |
+| global route overflow, top | 0 | 70,130, all on Metal3 over the tiles | run 03, open |
 | routing, DRC, LVS, IR drop, power | kit rules, 1% per level | not run yet | |
 
 The tile's size is above the plan because the peak search needs a
