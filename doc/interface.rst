@@ -447,12 +447,15 @@ searches the copy with the thresholds given with ``ctl_boundary``. If
 ``ctl_clear`` is high, the counters then restart from zero with that
 group's net change. ``ctl_clear`` and ``ctl_threshold`` are ignored without
 ``ctl_boundary``. ``hit_slope`` is unsigned (0 to 255) and is used as
-given, since the router has already clamped it. Candidate 0 is the best, in
-the order count, column, row. The count, column and row of a candidate whose
+given, since the router has already clamped it. Candidate 0 is the best, by count
+(higher first), then column (lower first), then row (lower first). The count, column and row of a candidate whose
 ``peak_valid`` bit is low read zero. The outputs hold until the next
-``peak_strobe``. While ``rst_n`` is low, ``peak_strobe``, ``peak_valid``
-and the candidate fields are low, and they stay so until the first strobe
-after it.
+``peak_strobe``. While ``rst_n`` is low every counter is cleared and a
+search under way is abandoned, and ``peak_strobe``, ``peak_valid`` and the
+candidate fields are low. They stay so until the first strobe after the
+release, which comes ``PEAK_LATENCY`` edges after the first ``ctl_boundary``
+captured. ``ctl_boundary`` must come at least 16 cycles apart, and with a
+longer gap the outputs hold.
 
 ``peak_strobe`` and the candidates it presents are updated at the 12th
 rising edge (``PEAK_LATENCY`` in ``htf_pkg``) after the edge at which the
