@@ -4,7 +4,8 @@ Runs
 Each run that decided something has a record beside this table. Times are
 at the slow corner with the functional SDC and ideal clocks. Hold is at the
 fast corner, before any hold repair. Overflow is the global router's total
-on the placed block. No run has reached routing, so there is no DRC count.
+on the placed block. Run 04 is the first routed run, timed by sign-off with extracted
+parasitics and a built clock tree after hold repair; its DRC count is zero.
 
 .. list-table::
    :header-rows: 1
@@ -41,6 +42,15 @@ on the placed block. No run has reached routing, so there is no DRC count.
      - -0.614
      - 70,130
      - 484,900
+
+   * - `04 <04_tile_signoff.rst>`_
+     - htf_tile
+     - routed, GDS, full sign-off
+     - -0.221
+     - -4.4
+     - 0.015
+     - 0
+     - 357,985
 
 The placed tile of run 02 (``make tile-image``):
 

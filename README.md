@@ -15,8 +15,10 @@ notes for the chip's top level are in
 ![Placed top level: six tiles, four SRAMs](runs/serrana_htf_placed.png)
 
 The design is **not signed off**. Both levels are synthesized at full size
-and placed at 7.5 ns; the routing, GDS and sign-off status is in the table
-below and in [runs/](runs/).
+and placed at 7.5 ns. The tile is routed, streamed to GDS and through a full
+`signoff run`, which passes every check but slack (SIGNOFF FAIL, two slow
+corner misses listed in `signoff/pending`). The top is placed only. The
+status of each target is in the table below and in [runs/](runs/).
 
 ## Targets and results
 
@@ -27,7 +29,11 @@ RTL of commit 4a5b6ed.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clk_core setup, tile | 7.5 ns, WNS >= 0 at sign-off (>= -0.375 ns at placement) | WNS -0.057 ns, TNS -1.2 ns after detailed placement | run 02 |
+| clk_core setup, tile | 7.5 ns, WNS >= 0 at sign-off (>= -0.375 ns at placement) | WNS -0.057 ns after placement; -0.221 ns at sign-off after routing | runs 02, 04 |
+| recovery, tile | >= 0 | -0.108 ns (reset tree from `rst_n`) | run 04, open |
+| hold, tile | >= 0 at the fast corner | +0.015 ns | run 04 |
+| tile DRC, LVS, antennas, routing | kit rules, no waiver | pass | run 04 |
+| static IR drop, tile | 1% per rail | 0.06% | run 04 |
 | clk_core setup, top | as above | WNS -0.075 ns, TNS -0.1 ns after detailed placement | run 03 |
 | hold, top | >= 0 at the fast corner | -0.614 ns before hold repair (SRAM `A_DIN`) | run 03 |
 | throughput | one slice of 32 hits every 16 cycles | 16 cycles (`bench_slice_cycles`) | bench, workload |
@@ -38,7 +44,7 @@ RTL of commit 4a5b6ed.
 | centre utilisation | 46% | centre 1,936 um wide from 46%; die 5,925 x 940 um (6.3:1) | run 03 |
 | channels | at most 30 um | 20.16 um | run 03 |
 | global route overflow, top | 0 | 70,130, all on Metal3 over the tiles | run 03, open |
-| routing, DRC, LVS, IR drop, power | kit rules, 1% per level | not run yet | |
+| top routing, DRC, LVS, IR drop, power | kit rules, 1% | not run yet | |
 
 The tile's size is above the plan because the peak search needs a
 comparator per neighbouring column pair and eight row trees, about 11,500
@@ -50,10 +56,13 @@ tiles cover 144 columns.
 Open items, each also listed in runs/:
 
 * The top's global route overflows on the placed design of run 03.
-* Clock trees, routing, GDS, the hand-off views and a full `signoff run`
-  are not yet done at either level.
-* Tile mutants that survive the top's bench (outputs between strobes) are
-  waiting for a tile-level bench; the top's two survivors are the reset
+* The tile misses setup by 0.221 ns and recovery by 0.108 ns at the slow
+  corner (run 04). The top has no clock tree, routing or GDS, and no
+  hand-off views are written yet. Flat timing across the levels is not run.
+* A tile-level bench (`tb/htf_tile_tb.sv`) catches the tile mutants that
+  the top's bench leaves; one survivor (held candidates written on a take)
+  is thought equivalent at the ports but is not proved. The top's two
+  survivors are the reset
   bypass in `test_mode`, which no functional run reaches, and a window
   constant of the hit router whose change only routes a hit to a tile that
   then drops its votes.
