@@ -36,6 +36,7 @@ RTL of commit 4a5b6ed.
 | static IR drop, tile | 1% per rail | 0.06% | run 04 |
 | clk_core setup, top | as above | WNS -0.075 ns, TNS -0.1 ns after detailed placement | run 03 |
 | hold, top | >= 0 at the fast corner | -0.614 ns before hold repair (SRAM `A_DIN`) | run 03 |
+| coverage | 90% of lines and branches | tile 100% and 100%, top 98.9% and 96.5% | run 04; bench on commit 4a5b6ed |
 | throughput | one slice of 32 hits every 16 cycles | 16 cycles (`bench_slice_cycles`) | bench, workload |
 | latency, first read to first packet word | 40 cycles | 37 cycles (`bench_latency_cycles`) | bench, workload |
 | tile size | 16,500 cells (planned), TILE_COLUMNS 24 to 40 | 21,965 cells, 2,212 flops, 292,100 um2 at TILE_COLUMNS = 24 (26,973 at 32, 32,792 at 40) | first synthesis |
@@ -53,7 +54,7 @@ takes 13,600 against 10,500. Following the rule that the column count is
 the accepted value nearest 16,500 cells, TILE_COLUMNS is 24, so the six
 tiles cover 144 columns.
 
-Open items, each also listed in runs/:
+Open items:
 
 * The top's global route overflows on the placed design of run 03.
 * The tile misses setup by 0.221 ns and recovery by 0.108 ns at the slow
@@ -62,10 +63,9 @@ Open items, each also listed in runs/:
 * A tile-level bench (`tb/htf_tile_tb.sv`) catches the tile mutants that
   the top's bench leaves; one survivor (held candidates written on a take)
   is thought equivalent at the ports but is not proved. The top's two
-  survivors are the reset
-  bypass in `test_mode`, which no functional run reaches, and a window
-  constant of the hit router whose change only routes a hit to a tile that
-  then drops its votes.
+  survivors are the reset bypass in `test_mode`, which no functional run
+  reaches, and a window constant of the hit router whose change only
+  routes a hit to a tile that then drops its votes.
 
 ## Building and testing
 
@@ -79,6 +79,8 @@ rebuilt from the committed files.
 |---|---|
 | `make ci` | the test command: lock, design rules, bench and mutants at both levels, model tests, the tile through placement, early sign-off of both levels, and the floorplan and scan target check with its bad-input case |
 | `make tile-place`, `make top-place` | one level through detailed placement |
+| `make tile-gds` | the tile's clock tree, routing, fill and GDS |
+| `signoff run signoff/htf_tile.toml` | the tile's full sign-off, after `make tile-gds` |
 | `checks/xstate/run.sh` | four-state simulation of the synthesized netlists: no control output unknown after reset |
 | `checks/scan/run.sh htf_tile` or `serrana_htf` | shift through every scan chain of the placed database |
 | `checks/targets.sh` | floorplan, pin, layer and scan targets of the placed levels |
