@@ -52,6 +52,14 @@ parasitics and a built clock tree after hold repair; its DRC count is zero.
      - 0
      - 357,985
 
+The back-end stages of the tile have their own records: clock tree
+(`tile-backend-1 <tile-backend-1.rst>`_), routing and GDS
+(`tile-backend-2 <tile-backend-2.rst>`_) and the ECO
+(`tile-backend-3 <tile-backend-3.rst>`_), which brought the sign-off slack
+of the routed tile from -0.221 to -0.085 ns (setup) and from -0.108 to
+-0.025 ns (recovery). The sign-off configuration still reads the database
+before the ECO.
+
 The placed tile of run 02 (``make tile-image``):
 
 .. image:: htf_tile_placed.png

@@ -36,11 +36,15 @@ foreach cell [$block_db getInsts] {
   dict set masters [$cell getName] [[$cell getMaster] getName]
 }
 
-# repair
+# Only timing is repaired. The antenna diodes count as loads for
+# repair_design, which then splits nets that break no limit at sign-off
+# with buffers that it sizes without wire parasitics. Setup is repaired by
+# sizing alone, because rebuffering and buffer removal build their trees
+# from global routes that a fresh session has only in part, and stop with
+# RSZ-0074 or crash.
 remove_fillers
 global_route -start_incremental
-repair_design
-repair_timing -setup_margin 0.0 -hold_margin 0.05
+repair_timing -setup_margin 0.05 -hold_margin 0.05 -skip_buffering -skip_buffer_removal
 
 # Cells that are unchanged are locked while the new and resized ones are
 # legalized.
