@@ -385,9 +385,12 @@ Tile interface
 --------------
 
 The tile ``htf_tile`` is hardened once and placed six times. Every data
-input and output is registered at the tile edge. ``rst_n`` resets every
-tile register asynchronously and must meet recovery within 3 ns of the
-period.
+input and output is registered at the tile edge, and so is the reset.
+``rst_n`` clears the tile's reset register at once, and with it every tile
+register. The tile leaves reset one ``clk_core`` cycle after ``rst_n``
+rises, so its own reset tree has a whole period. The top holds ``ctl_*``
+and ``hit_valid`` low for at least that cycle. In test mode
+(``test_mode`` high) ``rst_n`` drives the tile's registers directly.
 
 .. list-table::
    :header-rows: 1

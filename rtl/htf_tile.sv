@@ -27,6 +27,30 @@ module htf_tile
 
   localparam int INDEX_BITS = $clog2(ARRAY_COLUMNS);
 
+  // Reset stage at the tile edge. The top's reset takes most of a period to
+  // reach the far tiles, so it meets this one register, and the tile's own
+  // reset tree gets a whole period. Scan test drives the reset from the port.
+  logic reset_held_n;
+  logic tile_rst_n;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_held_n <= 1'b0;
+    end else begin
+      reset_held_n <= 1'b1;
+    end
+  end
+
+  assign tile_rst_n = test_mode ? rst_n : reset_held_n;
+
+  // the top sends nothing in the cycle that the reset register still holds
+  always_ff @(posedge clk_core) begin
+    if (rst_n && !reset_held_n && !test_mode) begin
+      assert (!ctl_boundary && hit_valid == '0)
+        else $error("htf_tile: input in the tile's last reset cycle");
+    end
+  end
+
   // input registers
   logic [3:0] valid_in;
   logic [3:0][REL_PHI_BITS-1:0] phi_in;
@@ -35,8 +59,8 @@ module htf_tile
   logic clear_in;
   logic [ROWS-1:0][COUNT_BITS-1:0] threshold;
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk_core or negedge tile_rst_n) begin
+    if (!tile_rst_n) begin
       valid_in <= '0;
       phi_in <= '0;
       slope_in <= '0;
@@ -52,8 +76,8 @@ module htf_tile
   end
 
   // thresholds, loaded with ctl_boundary
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk_core or negedge tile_rst_n) begin
+    if (!tile_rst_n) begin
       threshold <= '0;
     end else if (ctl_boundary) begin
       threshold <= ctl_threshold;
@@ -83,13 +107,13 @@ module htf_tile
 
     htf_clock_gate u_gate (
       .clk(clk_core),
-      .enable(valid_in[slot] || !rst_n),
+      .enable(valid_in[slot] || !tile_rst_n),
       .test_enable(scan_en),
       .gated_clk(slot_clk)
     );
 
-    always_ff @(posedge slot_clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge slot_clk or negedge tile_rst_n) begin
+      if (!tile_rst_n) begin
         column_held <= '0;
       end else begin
         column_held <= column;
@@ -99,8 +123,8 @@ module htf_tile
     assign vote_column[slot] = column_held;
 
     // The valid flags stay on the free clock, so a slot without a hit clears them.
-    always_ff @(posedge clk_core or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk_core or negedge tile_rst_n) begin
+      if (!tile_rst_n) begin
         vote_valid[slot] <= '0;
       end else begin
         vote_valid[slot] <= valid_in[slot] ? in_window : '0;
@@ -109,8 +133,8 @@ module htf_tile
   end
 
   // boundary controls, level with the votes
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk_core or negedge tile_rst_n) begin
+    if (!tile_rst_n) begin
       copy <= 1'b0;
       clear <= 1'b0;
     end else begin
@@ -126,7 +150,7 @@ module htf_tile
     .INDEX_BITS(INDEX_BITS)
   ) u_histogram (
     .clk(clk_core),
-    .rst_n(rst_n),
+    .rst_n(tile_rst_n),
     .scan_en(scan_en),
     .vote_valid(vote_valid),
     .vote_column(vote_column),
@@ -137,7 +161,7 @@ module htf_tile
   // peak search
   htf_tile_peaks u_peaks (
     .clk(clk_core),
-    .rst_n(rst_n),
+    .rst_n(tile_rst_n),
     .scan_en(scan_en),
     .copy(copy),
     .count(count),
@@ -152,7 +176,7 @@ module htf_tile
   // scan chains are stitched by the flow
   logic unused_scan;
 
-  assign unused_scan = ^{test_mode, scan_in};
+  assign unused_scan = ^scan_in;
   assign scan_out = '0;
 
 endmodule
