@@ -26,7 +26,7 @@ sdc_serrana_htf := constraints/htf_environment.sdc constraints/serrana_htf_func.
 netlists_htf_tile :=
 netlists_serrana_htf := build/htf_tile/synth.v
 views_htf_tile :=
-views_serrana_htf := build/htf_tile/htf_tile.lef build/htf_tile/htf_tile_slow.lib build/htf_tile/htf_tile_typical.lib build/htf_tile/htf_tile_fast.lib
+views_serrana_htf := build/htf_tile/htf_tile_top.lef build/htf_tile/htf_tile_slow.lib build/htf_tile/htf_tile_typical.lib build/htf_tile/htf_tile_fast.lib
 
 .PHONY: all tile-synth tile-floorplan tile-grid tile-global tile-place tile-congestion tile-image tile-views \
 	top-synth top-floorplan top-grid top-global top-place top-congestion top-image ci clean FORCE
@@ -40,7 +40,7 @@ tile-global: build/htf_tile/global.odb
 tile-place: build/htf_tile/placed.odb
 tile-congestion: build/htf_tile/congestion.rpt
 tile-image: build/htf_tile/placed.png
-tile-views: $(views_serrana_htf)
+tile-views: build/htf_tile/htf_tile.lef $(views_serrana_htf)
 
 top-synth: build/serrana_htf/synth.v
 top-floorplan: build/serrana_htf/floorplan.odb
@@ -108,21 +108,28 @@ build/%/placed.png: build/%/placed.odb flow/lib/image.tcl
 	QT_QPA_PLATFORM=offscreen BLOCK=$* OUT=build/$* $(OPENROAD) flow/lib/image.tcl > build/$*/image.log 2>&1
 	convert build/$*/placed_full.png -resize 400x -colors 16 $@
 
-# Tile views for the top: the abstract, and a timing model for each corner
+# Tile views for the top: the abstracts, and a timing view for each corner
 # in a session of its own, because a session with both corners gives every
-# model the slow clock-to-output.
-build/htf_tile/abstract.sum: build/htf_tile/placed.odb FORCE
-	@$(call stamp,$< $(kit) flow/lib/session.tcl flow/htf_tile/setup.tcl flow/lib/abstract.tcl)
+# view the slow clock-to-output. They come from the ECO database, or from the
+# placed one where only the top's front end is wanted (CI).
+TILE_VIEWS_FROM ?= eco
+tile_views_source := build/htf_tile/$(TILE_VIEWS_FROM).odb $(if $(filter placed,$(TILE_VIEWS_FROM)),,build/htf_tile/$(TILE_VIEWS_FROM).spef)
+
+build/htf_tile/abstract.sum: $(tile_views_source) FORCE
+	@$(call stamp,$(tile_views_source) $(kit) flow/lib/session.tcl flow/htf_tile/setup.tcl flow/lib/abstract.tcl)
 
 build/htf_tile/htf_tile.lef: build/htf_tile/abstract.sum
-	BLOCK=htf_tile OUT=build/htf_tile $(OPENROAD) flow/lib/abstract.tcl > build/htf_tile/abstract.log 2>&1 \
+	SOURCE=$(TILE_VIEWS_FROM) BLOCK=htf_tile OUT=build/htf_tile $(OPENROAD) flow/lib/abstract.tcl > build/htf_tile/abstract.log 2>&1 \
 		|| { tail -n 30 build/htf_tile/abstract.log; exit 1; }; grep -h 'FLW-0040' build/htf_tile/abstract.log
 
-build/htf_tile/model.sum: build/htf_tile/placed.odb FORCE
-	@$(call stamp,$< $(kit) flow/lib/session.tcl flow/htf_tile/setup.tcl $(sdc_htf_tile) flow/lib/model.tcl)
+build/htf_tile/htf_tile_top.lef: build/htf_tile/htf_tile.lef
+	@test -f $@
+
+build/htf_tile/model.sum: $(tile_views_source) FORCE
+	@$(call stamp,$(tile_views_source) $(kit) flow/lib/session.tcl flow/htf_tile/setup.tcl $(sdc_htf_tile) flow/lib/model.tcl)
 
 build/htf_tile/htf_tile_%.lib: build/htf_tile/model.sum
-	CORNER=$* BLOCK=htf_tile OUT=build/htf_tile $(OPENROAD) flow/lib/model.tcl > build/htf_tile/model_$*.log 2>&1 \
+	SOURCE=$(TILE_VIEWS_FROM) CORNER=$* BLOCK=htf_tile OUT=build/htf_tile $(OPENROAD) flow/lib/model.tcl > build/htf_tile/model_$*.log 2>&1 \
 		|| { tail -n 30 build/htf_tile/model_$*.log; exit 1; }
 
 FORCE:

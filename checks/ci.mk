@@ -21,8 +21,10 @@ ci-model:
 	build/model/sweep/Vhtf_routing_sweep
 
 # Constraints and taps of the placed tile, and of the top's synthesized
-# netlist against the placed tile's views
-ci-early: tile-place tile-views top-synth
+# netlist against views of the placed tile, so that CI stops short of the
+# tile's back end
+ci-early:
+	$(MAKE) TILE_VIEWS_FROM=placed tile-place tile-views top-synth
 	signoff run signoff/htf_tile.toml --early build/htf_tile/placed.odb -j $(SIGNOFF_JOBS) --out build/ci/htf_tile.early
 	signoff run signoff/serrana_htf.toml --early build/serrana_htf/synth.v -j $(SIGNOFF_JOBS) --out build/ci/serrana_htf.early
 
@@ -31,3 +33,9 @@ ci-early: tile-place tile-views top-synth
 ci-targets: tile-place
 	checks/targets.sh htf_tile
 	tests/cases/tile_pin_east.sh
+
+# Every level from a clean checkout to GDS and its hand-off views, then
+# sign-off and the project's own checks. It takes hours and stays out of CI.
+.PHONY: signoff
+signoff: handoff
+	checks/signoff.sh

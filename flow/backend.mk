@@ -9,17 +9,27 @@ platform_dir := $(FLOW_HOME)/platforms/ihp-sg13g2
 stream_views := $(platform_dir)/sg13g2.lyt $(platform_dir)/sg13g2.map \
 	$(platform_dir)/lef/sg13g2_tech.lef $(platform_dir)/lef/sg13g2_stdcell.lef $(platform_dir)/gds/sg13g2_stdcell.gds
 
+# macros that the top's stream takes in, by their hand-off LEF and GDS
+sram_views := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+stream_lefs_serrana_htf := $(sram_views)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef build/htf_tile/htf_tile.lef
+stream_gds_serrana_htf := $(sram_views)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds build/htf_tile/eco.gds
+
 backend = BLOCK=$* OUT=build/$* $(BACKEND) $(1) > build/$*/$(2).log 2>&1 \
 	|| { tail -n 30 build/$*/$(2).log; exit 1; }; grep -h 'FLW-' build/$*/$(2).log
 
-.PHONY: tile-cts tile-route tile-final tile-gds tile-eco tile-eco-gds
+.PHONY: tile-cts tile-route tile-final tile-eco tile-gds top-cts top-route top-final top-eco top-gds
 
 tile-cts: build/htf_tile/cts.odb
 tile-route: build/htf_tile/routed.odb
 tile-final: build/htf_tile/final.odb
-tile-gds: build/htf_tile/final.gds
 tile-eco: build/htf_tile/eco.odb
-tile-eco-gds: build/htf_tile/eco.gds
+tile-gds: build/htf_tile/eco.gds
+
+top-cts: build/serrana_htf/cts.odb
+top-route: build/serrana_htf/routed.odb
+top-final: build/serrana_htf/final.odb
+top-eco: build/serrana_htf/eco.odb
+top-gds: build/serrana_htf/eco.gds
 
 # clock tree, routing and fill
 build/%/cts.sum: build/%/placed.odb FORCE
@@ -40,14 +50,13 @@ build/%/final.sum: build/%/routed.odb FORCE
 build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef: build/%/final.sum
 	@$(call backend,flow/lib/finish.tcl,finish)
 
-# ECO on the finished block, against the parasitics of a sign-off run on it
-eco_parasitics_htf_tile := build/signoff/tile_backend/parasitics
-
+# ECO on the finished block: timing repair on its extracted parasitics and
+# incremental routing
 build/%/eco.sum: build/%/final.odb FORCE
-	@$(call stamp,$< $(wildcard $(eco_parasitics_$*)/*.spef) $(session) flow/$*/eco.tcl)
+	@$(call stamp,$< build/$*/final.spef $(session) flow/lib/eco.tcl)
 
-build/%/eco.odb build/%/eco.def build/%/eco.v: build/%/eco.sum
-	@PARASITICS=$(eco_parasitics_$*) $(call backend,flow/$*/eco.tcl,eco)
+build/%/eco.odb build/%/eco.def build/%/eco.v build/%/eco.spef: build/%/eco.sum
+	@$(call backend,flow/lib/eco.tcl,eco)
 
 # The stream reads a copy of the platform's layer setup with absolute LEF
 # paths, because KLayout takes relative ones from the DEF's folder and
@@ -56,11 +65,11 @@ build/%/eco.odb build/%/eco.def build/%/eco.v: build/%/eco.sum
 # would clash with the DEF. The GDS must then hold the router's via cells on
 # Via1 to Via3.
 define stream
-sed -e 's|<lef-files>.*</lef-files>|<lef-files>$(platform_dir)/lef/sg13g2_tech.lef</lef-files><lef-files>$(platform_dir)/lef/sg13g2_stdcell.lef</lef-files>|' \
+sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(platform_dir)/lef/sg13g2_tech.lef $(platform_dir)/lef/sg13g2_stdcell.lef $(abspath $(stream_lefs_$*)),<lef-files>$(lef)</lef-files>)|' \
 	-e 's|<map-file>.*</map-file>|<map-file>$(platform_dir)/sg13g2.map</map-file>|' \
 	-e 's|<read-lef-with-def>true</read-lef-with-def>|<read-lef-with-def>false</read-lef-with-def>|' \
 	$(platform_dir)/sg13g2.lyt > build/$*/stream.lyt
-$(KLAYOUT) -zz -rd design_name=$* -rd in_def=build/$*/$(1).def -rd in_files=$(platform_dir)/gds/sg13g2_stdcell.gds \
+$(KLAYOUT) -zz -rd design_name=$* -rd in_def=build/$*/$(1).def -rd in_files="$(platform_dir)/gds/sg13g2_stdcell.gds $(stream_gds_$*)" \
 	-rd seal_file= -rd out_file=$@ -rd tech_file=build/$*/stream.lyt -rd layer_map=$(platform_dir)/sg13g2.map \
 	-r $(FLOW_HOME)/util/def2stream.py > build/$*/stream.log 2>&1 || { tail -n 30 build/$*/stream.log; exit 1; }
 strm2txt $@ build/$*/stream.txt
@@ -70,14 +79,38 @@ awk '/^begin_cell/ { cell = $$2 } /^box (19|29|49) 0 / && cell ~ /^\{VIA_Via[123
 rm build/$*/stream.txt
 endef
 
-build/%/final.gds.sum: build/%/final.def FORCE
-	@$(call stamp,$< $(stream_views))
-
-build/%/final.gds: build/%/final.gds.sum
-	$(call stream,final)
-
-build/%/eco.gds.sum: build/%/eco.def FORCE
-	@$(call stamp,$< $(stream_views))
+build/%/eco.gds.sum: build/%/eco.def $$(stream_gds_$$*) FORCE
+	@$(call stamp,$< $(stream_views) $(stream_lefs_$*) $(stream_gds_$*))
 
 build/%/eco.gds: build/%/eco.gds.sum
 	$(call stream,eco)
+
+# Hand-off views of both levels: GDS, LEF, Liberty at each corner (a session
+# each), netlist, SPEF and SDC, gathered in build/handoff with their hashes
+handoff_corners := slow typical fast
+handoff_htf_tile := build/htf_tile/eco.gds build/htf_tile/htf_tile.lef \
+	$(foreach corner,$(handoff_corners),build/htf_tile/htf_tile_$(corner).lib) build/htf_tile/eco.v build/htf_tile/eco.spef
+handoff_serrana_htf := build/serrana_htf/eco.gds build/serrana_htf/serrana_htf.lef \
+	$(foreach corner,$(handoff_corners),build/serrana_htf/serrana_htf_$(corner).lib) build/serrana_htf/eco.v build/serrana_htf/eco.spef
+
+build/serrana_htf/handoff.sum: build/serrana_htf/eco.odb build/serrana_htf/eco.spef FORCE
+	@$(call stamp,$^ $(session) $(views_serrana_htf) flow/lib/model.tcl flow/lib/handoff.tcl)
+
+build/serrana_htf/serrana_htf.lef: build/serrana_htf/handoff.sum
+	@BLOCK=serrana_htf OUT=build/serrana_htf $(BACKEND) flow/lib/handoff.tcl > build/serrana_htf/handoff.log 2>&1 \
+		|| { tail -n 30 build/serrana_htf/handoff.log; exit 1; }
+
+build/serrana_htf/serrana_htf_%.lib: build/serrana_htf/handoff.sum
+	@SOURCE=eco CORNER=$* BLOCK=serrana_htf OUT=build/serrana_htf $(BACKEND) flow/lib/model.tcl > build/serrana_htf/model_$*.log 2>&1 \
+		|| { tail -n 30 build/serrana_htf/model_$*.log; exit 1; }
+
+.PHONY: handoff
+handoff: $(handoff_htf_tile) $(handoff_serrana_htf)
+	@for block in htf_tile serrana_htf; do \
+	  mkdir -p build/handoff/$$block && cd build/handoff/$$block && rm -f * && \
+	  cp ../../$$block/eco.gds $$block.gds && cp ../../$$block/$$block.lef . && \
+	  for corner in $(handoff_corners); do cp ../../$$block/$${block}_$$corner.lib .; done && \
+	  cp ../../$$block/eco.v $$block.v && cp ../../$$block/eco.spef $$block.spef && \
+	  cp ../../../constraints/htf_environment.sdc ../../../constraints/$${block}_func.sdc ../../../constraints/$${block}_shift.sdc . && \
+	  sha256sum * > SHA256SUMS && cd ../../.. || exit 1; \
+	done; ls -l build/handoff/*

@@ -1,11 +1,12 @@
-include = "signoff/serrana_htf.limits.toml"
+# The IR check's feed points are written by checks/power/sources.tcl
+include = ["signoff/serrana_htf.limits.toml", "signoff/serrana_htf_sources.toml"]
 design = "designs/serrana_htf.json"
 patience = 4
 
 [files]
 synth = "build/serrana_htf/synth.v"
-odb = "build/serrana_htf/final.odb"
-gds = "build/serrana_htf/final.gds"
+odb = "build/serrana_htf/eco.odb"
+gds = "build/serrana_htf/eco.gds"
 
 [[mode]]
 name = "func"
@@ -21,7 +22,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "htf_tile"
 lef = "build/htf_tile/htf_tile.lef"
-gds = "build/htf_tile/final.gds"
+gds = "build/htf_tile/eco.gds"
 lib = { slow = "build/htf_tile/htf_tile_slow.lib", typical = "build/htf_tile/htf_tile_typical.lib", fast = "build/htf_tile/htf_tile_fast.lib" }
 
 # Drive and load at every port, as the chip's top level gives them

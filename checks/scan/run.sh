@@ -1,8 +1,9 @@
 #!/bin/sh
-# Scan shift simulation of a placed block, htf_tile unless serrana_htf is named
+# Scan shift simulation of a placed block (STAGE, placed by default), htf_tile unless serrana_htf is named
 cd "$(dirname "$0")/../.." || exit 1
 level=${1:-htf_tile}
 build=${BUILD:-build}
+stage=${STAGE:-placed}
 out=${OUT:-build/simchecks/scan}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -19,12 +20,12 @@ case $level in
   serrana_htf) models="$srams/RM_IHPSG13_2P_256x32_c2_bm_bist.v $srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" ;;
   *) give_up "$level is not htf_tile or serrana_htf" ;;
 esac
-for file in $build/htf_tile/placed.odb $build/$level/placed.odb $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v $models; do
+for file in $build/htf_tile/$stage.odb $build/$level/$stage.odb $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v $models; do
   [ -f "$file" ] || give_up "$file does not exist"
 done
 
 # netlists and chain lengths, the tile's first because the top's chains run through it
-BLOCK=htf_tile DATABASE=$build/htf_tile/placed.odb OUT=$out \
+BLOCK=htf_tile DATABASE=$build/htf_tile/$stage.odb OUT=$out \
   openroad -no_init -no_splash -exit checks/scan/chains.tcl > $out/htf_tile.chains.log 2>&1
 status=$?
 grep -E '^(INFO|FAIL) ' $out/htf_tile.chains.log
@@ -32,7 +33,7 @@ grep -E '^(INFO|FAIL) ' $out/htf_tile.chains.log
 netlists=$out/htf_tile.v
 
 if [ $level = serrana_htf ]; then
-  BLOCK=serrana_htf DATABASE=$build/serrana_htf/placed.odb OUT=$out TILE_CHAINS=$out/htf_tile.chains \
+  BLOCK=serrana_htf DATABASE=$build/serrana_htf/$stage.odb OUT=$out TILE_CHAINS=$out/htf_tile.chains \
     openroad -no_init -no_splash -exit checks/scan/chains.tcl > $out/serrana_htf.chains.log 2>&1
   status=$?
   grep -E '^(INFO|FAIL) ' $out/serrana_htf.chains.log

@@ -5,15 +5,10 @@
 # narrow branches of the histogram rows came out with buffers driving 16
 # others, while 50 um kept every driver at 8 and cut the arrival spread
 # from 0.25 to 0.20 ns at the slow corner.
-#
-# Dummy loads are left out. The stages read the database ahead of the
-# libraries, and the tree builder then finds no cell for them (CTS-0118).
-# With the libraries read first they changed the spread by 13 ps.
 clock_tree_synthesis \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
   -root_buf sg13g2_buf_8 \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -distance_between_buffers 50 \
-  -dont_use_dummy_load \
   -repair_clock_nets

@@ -1,7 +1,7 @@
-# Abstract of the placed tile for the top
+# Abstracts of the tile: the hand-off view, and the top's own copy
 source flow/lib/session.tcl
 
-read_db $out/placed.odb
+read_db $out/$::env(SOURCE).odb
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set width [expr {double([$die xMax]) / $dbu}]
@@ -63,37 +63,44 @@ set covers [dict create \
   Metal3 [list 1.5 0 $width $height] \
   Metal4 [list 0 0 $width $height]]
 
-set abstract [open $out/$top.lef w]
-set section ""
-set layer ""
-foreach line $lines {
-  if {[regexp {^\s*END\s+(VDD|VSS)\s*$} $line -> net]} {
-    puts $abstract "    PORT"
-    puts $abstract "      LAYER Metal5 ;"
-    foreach pad [dict get $pad_shapes $net] {
-      puts $abstract "        RECT  [join $pad { }] ;"
+# The global router closes the layer above a macro's Metal4 cover as well,
+# which leaves the top no Metal5 over the tiles (70,130 overflow on Metal3
+# with it, none without). The top is therefore built on a copy without that
+# cover, and its floorplan puts a Metal4 routing blockage over every tile.
+foreach {file skipped} [list $out/$top.lef {} $out/${top}_top.lef Metal4] {
+  set abstract [open $file w]
+  set section ""
+  set layer ""
+  foreach line $lines {
+    if {[regexp {^\s*END\s+(VDD|VSS)\s*$} $line -> net]} {
+      puts $abstract "    PORT"
+      puts $abstract "      LAYER Metal5 ;"
+      foreach pad [dict get $pad_shapes $net] {
+        puts $abstract "        RECT  [join $pad { }] ;"
+      }
+      puts $abstract "    END"
     }
-    puts $abstract "    END"
-  }
-  if {[regexp {^\s*OBS\s*$} $line]} {
-    set section obstructions
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set section obstructions
+      puts $abstract $line
+      dict for {name box} $covers {
+        if {$name eq $skipped} continue
+        puts $abstract "    LAYER $name ;"
+        puts $abstract "      RECT [join $box { }] ;"
+      }
+      continue
+    }
+    if {$section eq "obstructions" && [regexp {^\s*END\s*$} $line]} {
+      set section ""
+    }
+    if {$section eq "obstructions"} {
+      regexp {^\s*LAYER\s+(\S+)} $line -> layer
+      if {[dict exists $covers $layer] || $layer eq "Metal5"} continue
+    }
     puts $abstract $line
-    dict for {name box} $covers {
-      puts $abstract "    LAYER $name ;"
-      puts $abstract "      RECT [join $box { }] ;"
-    }
-    continue
   }
-  if {$section eq "obstructions" && [regexp {^\s*END\s*$} $line]} {
-    set section ""
-  }
-  if {$section eq "obstructions"} {
-    regexp {^\s*LAYER\s+(\S+)} $line -> layer
-    if {[dict exists $covers $layer] || $layer eq "Metal5"} continue
-  }
-  puts $abstract $line
+  close $abstract
 }
-close $abstract
 
 # A horizontal Metal5 track is open across the whole tile unless some pad
 # crosses its height. At least half of the height must stay open.

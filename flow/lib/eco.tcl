@@ -1,4 +1,4 @@
-# ECO on the finished tile: repair on extracted parasitics, then incremental routing
+# ECO on the finished block: repair on extracted parasitics, then incremental routing
 source flow/lib/session.tcl
 set_thread_count 6
 
@@ -8,11 +8,10 @@ read_constraints $sdc_func
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
-# Sign-off's own parasitics, from its folder in PARASITICS, at maximum RC
-# for the slow corner and minimum for the fast one. Extracting here instead
-# would drop the router's patches from the database.
+# The finish stage's parasitics. Extracting here instead would drop the
+# router's patches from the database.
 foreach corner $corner_names {
-  read_spef -corner $corner $::env(PARASITICS)/$corner_suffix($corner).spef
+  read_spef -corner $corner $out/final.spef
 }
 
 # Every signal net's pins, with their cells' masters and places, so that
@@ -101,10 +100,5 @@ write_def $out/eco.def
 write_verilog -remove_cells $fill_cells $out/eco.v
 
 # timing on a fresh extraction
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/eco.spef
-foreach corner $corner_names {
-  read_spef -corner $corner $out/eco.spef
-}
+extract_kit $out/eco.spef
 report_stage eco

@@ -20,13 +20,7 @@ write_db $out/final.odb
 write_def $out/final.def
 write_verilog -remove_cells $fill_cells $out/final.v
 
-# extraction with the platform's rules
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/final.spef
-foreach corner $corner_names {
-  read_spef -corner $corner $out/final.spef
-}
+extract_kit $out/final.spef
 
 # antennas and clocks
 set antenna_nets [check_antennas -report_file $out/final_antennas.rpt]

@@ -11,23 +11,45 @@ set top_layer [lindex [split $signal_layers -] end]
 
 # A hardened block's abstract carries no antenna figures, so at the level
 # above, the wires into its inputs could break the rule unseen. Each input
-# gets a diode of its own beside its pin.
+# gets a diode of its own beside its pin. For the same reason, every gate
+# that a tile output drives gets one beside it at the top.
 set block_db [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set core [$block_db getCoreArea]
 set count 0
+proc add_diode {net x y} {
+  global block_db diode core count
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$diode getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$diode getHeight])}]
+  set cell [odb::dbInst_create $block_db $diode antenna_$count]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  [$cell findITerm A] connect $net
+  incr count
+}
+
 foreach port [$block_db getBTerms] {
   if {[$port getIoType] ne "INPUT"} continue
-  set cell [odb::dbInst_create $block_db $diode input_antenna_$count]
-  $cell setLocation [$core xMin] [[$port getBBox] yMin]
-  $cell setPlacementStatus PLACED
-  [$cell findITerm A] connect [$port getNet]
-  incr count
+  set box [$port getBBox]
+  add_diode [$port getNet] [$box xMin] [$box yMin]
+}
+set inputs $count
+
+foreach macro [$block_db getInsts] {
+  if {[[$macro getMaster] getName] ne "htf_tile"} continue
+  foreach output [$macro getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach sink [[$output getNet] getITerms] {
+      if {![$sink isInputSignal] || [[[$sink getInst] getMaster] isBlock]} continue
+      set box [[$sink getInst] getBBox]
+      add_diode [$output getNet] [$box xMax] [$box yMin]
+    }
+  }
 }
 global_connect
 detailed_placement
 check_placement -verbose
-utl::info FLW 70 "$count antenna cells at the input pins"
+utl::info FLW 70 "$count antenna cells, $inputs at the input pins and [expr {$count - $inputs}] at gates driven by tiles"
 
 # Metal2 holds most of the pin access, and crowding it slows detailed
 # routing more than anything else, so global routing leaves it two thirds

@@ -18,11 +18,36 @@ proc read_libraries {} {
   }
 }
 
+# The libraries come first, because the tree builder finds no cell for its
+# dummy loads when the database is read ahead of them (CTS-0118).
 proc read_design_db {file} {
-  global platform_dir
-  read_db $file
   read_libraries
+  read_db $file
+  set_wire_rc_kit
+}
+
+# The platform's wire figures, with the kit's cut resistances in place of
+# its 2 ohm for Via1 to Via4, as sign-off's extraction takes them
+proc set_wire_rc_kit {} {
+  global platform_dir
   source $platform_dir/setRC.tcl
+  foreach {layer ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+  }
+}
+
+# Extraction by the kit's rules and cut resistances, which sign-off uses too
+proc extract_kit {spef} {
+  global corner_names
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  write_spef $spef
+  foreach corner $corner_names {
+    read_spef -corner $corner $spef
+  }
 }
 
 # An SDC name that matches nothing is only a warning in OpenSTA, so the

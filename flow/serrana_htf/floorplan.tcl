@@ -77,6 +77,15 @@ foreach inst [$block_db getInsts] {
   }
 }
 
+# Metal4 blockage over each tile, which the tile's abstract for the top
+# leaves out so that the global router keeps Metal5 open above it
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+foreach inst [$block_db getInsts] {
+  if {[[$inst getMaster] getName] ne "htf_tile"} continue
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block_db $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
 # No rows under the macros, their halos or the channels between the tiles
 cut_rows -halo_width_x [expr {$channel / 2}] -halo_width_y $sram_halo
 

@@ -13,8 +13,9 @@ set synth_libs [list $sram_dir/lib/${sram}_$sram_suffix(slow).lib]
 # hard macros, by corner
 set macro_views [dict create \
   slow [list $sram_dir/lib/${sram}_$sram_suffix(slow).lib build/htf_tile/htf_tile_slow.lib] \
-  fast [list $sram_dir/lib/${sram}_$sram_suffix(fast).lib build/htf_tile/htf_tile_fast.lib]]
-set macro_lefs [list $sram_dir/lef/$sram.lef build/htf_tile/htf_tile.lef]
+  fast [list $sram_dir/lib/${sram}_$sram_suffix(fast).lib build/htf_tile/htf_tile_fast.lib] \
+  typical [list $sram_dir/lib/${sram}_$sram_suffix(typical).lib build/htf_tile/htf_tile_typical.lib]]
+set macro_lefs [list $sram_dir/lef/$sram.lef build/htf_tile/htf_tile_top.lef]
 
 # floorplan
 set utilisation 0.46

@@ -1,0 +1,21 @@
+#!/bin/sh
+# Sign-off of both levels on their finished databases, then the project's own checks
+cd "$(dirname "$0")/.." || exit 1
+jobs=${JOBS:-8}
+status=0
+
+run() {
+  echo "== $*"
+  "$@" || status=1
+}
+
+run signoff run signoff/htf_tile.toml -j $jobs --out build/signoff/htf_tile
+run signoff run signoff/serrana_htf.toml -j $jobs --out build/signoff/serrana_htf
+run checks/targets.sh
+run checks/xstate/run.sh
+run env STAGE=eco checks/scan/run.sh htf_tile
+run env STAGE=eco checks/scan/run.sh serrana_htf
+run checks/flat/run.sh
+
+[ $status -eq 0 ] && echo "all sign-off steps passed" || echo "some sign-off steps failed or are open"
+exit $status
