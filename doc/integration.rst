@@ -19,6 +19,34 @@ Signals route inside the block on Metal1 to Metal5. The chip may route over
 the block on TopMetal1 and TopMetal2 only where the block's grid leaves
 room. The block's supplies (``VDD``, ``VSS``) are pins on TopMetal2.
 
+Power
+-----
+
+The block runs from one supply pair, ``VDD`` at 1.2 V and ``VSS``. Its
+supply pins are the TopMetal2 straps of its grid, 4.0 um wide and 60 um
+apart for each net, which run the full length of the strip. Measured from
+the block's south edge, the 16 ``VSS`` straps lie at y = 31.34 + 60 k um and
+the 15 ``VDD`` straps at y = 61.34 + 60 k um (k from 0).
+
+The chip's grid must land on every one of these straps at least every
+302.4 um along the strip, with a ``VDD`` and a ``VSS`` strap of its own
+crossing the block side by side (TopMetal1 through TopVia2, in the room
+between the block's own TopMetal1 straps). This pitch is four times the
+75.6 um TopMetal1 pitch of the kit's grid, which the chip is expected to
+run through the TDC channel array to the south and the serializer to the
+north. One strap pair in four crosses the block, and the other tracks stay
+free for the chip's wires over it. The strip cannot be fed from its two
+ends alone, because at the block's estimated 0.11 W its straps would then
+drop about 14 mV (1.2%) in the middle.
+
+Inside the block, each tile is fed only through the TopVia2 cuts where the
+top's TopMetal2 straps cross the tile's TopMetal1 straps, 120 cuts on
+``VDD`` and 144 on ``VSS`` in every copy. The sign-off IR check feeds each
+level at these points, the top at the chip's landings every 302.4 um and
+the tile at its cuts. It allows 1% of the supply at each level, so the
+drop from a landing to any cell stays within 2%. The drop in the chip's own
+grid up to the landings is the chip's to budget.
+
 Clocks and time base
 --------------------
 
