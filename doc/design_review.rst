@@ -86,9 +86,12 @@ or run that covers it. Bench runs are named by their plusargs.
      - A tile abstract with covers on every layer closes Metal5 over the
        tiles, leaving about 90 tracks for some 360 nets.
      - moderate
-     - The tile's abstract keeps shape-level obstructions.
-     - The top's floorplan script checks the tile LEF's Metal5 obstructions;
-       the top's global route reports the overflow.
+     - The tile's abstract keeps Metal5 open apart from the grid's via
+       pads. The global router also closes the layer above a macro's
+       Metal4 cover, so the top is built on a view without that cover and
+       puts a Metal4 routing blockage over each tile instead (run 05).
+     - The abstract script checks the open share of Metal5; the top's
+       route stage stops on any global-route overflow (run 05: none).
    * - R10
      - The top was sized at 21 um2 a cell although it is mostly flops.
      - moderate
