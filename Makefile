@@ -139,3 +139,4 @@ clean:
 
 include flow/backend.mk
 include checks/ci.mk
+include checks/flat.mk

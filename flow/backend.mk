@@ -14,6 +14,10 @@ sram_views := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 stream_lefs_serrana_htf := $(sram_views)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef build/htf_tile/htf_tile.lef
 stream_gds_serrana_htf := $(sram_views)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds build/htf_tile/eco.gds
 
+# The SRAM's GDS holds four bit-cell edge cells that are empty in the kit
+# itself, which the merge would otherwise report as missing.
+stream_empty_serrana_htf := RM_IHPSG13_2P_BITKIT_16x2_(EDGE_TB|CORNER|LE_con_corner|LE_con_edge_lr)$$
+
 backend = BLOCK=$* OUT=build/$* $(BACKEND) $(1) > build/$*/$(2).log 2>&1 \
 	|| { tail -n 30 build/$*/$(2).log; exit 1; }; grep -h 'FLW-' build/$*/$(2).log
 
@@ -69,7 +73,7 @@ sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(platform_dir)/lef/sg13g2_tec
 	-e 's|<map-file>.*</map-file>|<map-file>$(platform_dir)/sg13g2.map</map-file>|' \
 	-e 's|<read-lef-with-def>true</read-lef-with-def>|<read-lef-with-def>false</read-lef-with-def>|' \
 	$(platform_dir)/sg13g2.lyt > build/$*/stream.lyt
-$(KLAYOUT) -zz -rd design_name=$* -rd in_def=build/$*/$(1).def -rd in_files="$(platform_dir)/gds/sg13g2_stdcell.gds $(stream_gds_$*)" \
+GDS_ALLOW_EMPTY='$(stream_empty_$*)' $(KLAYOUT) -zz -rd design_name=$* -rd in_def=build/$*/$(1).def -rd in_files="$(platform_dir)/gds/sg13g2_stdcell.gds $(stream_gds_$*)" \
 	-rd seal_file= -rd out_file=$@ -rd tech_file=build/$*/stream.lyt -rd layer_map=$(platform_dir)/sg13g2.map \
 	-r $(FLOW_HOME)/util/def2stream.py > build/$*/stream.log 2>&1 || { tail -n 30 build/$*/stream.log; exit 1; }
 strm2txt $@ build/$*/stream.txt
@@ -110,7 +114,8 @@ handoff: $(handoff_htf_tile) $(handoff_serrana_htf)
 	  mkdir -p build/handoff/$$block && cd build/handoff/$$block && rm -f * && \
 	  cp ../../$$block/eco.gds $$block.gds && cp ../../$$block/$$block.lef . && \
 	  for corner in $(handoff_corners); do cp ../../$$block/$${block}_$$corner.lib .; done && \
-	  cp ../../$$block/eco.v $$block.v && cp ../../$$block/eco.spef $$block.spef && \
+	  cp ../../$$block/eco.v $$block.v && cp ../../$$block/eco.spef $${block}_typical.spef && \
+	  cp ../../$$block/eco_slow.spef $${block}_slow.spef && cp ../../$$block/eco_fast.spef $${block}_fast.spef && \
 	  cp ../../../constraints/htf_environment.sdc ../../../constraints/$${block}_func.sdc ../../../constraints/$${block}_shift.sdc . && \
 	  sha256sum * > SHA256SUMS && cd ../../.. || exit 1; \
 	done; ls -l build/handoff/*

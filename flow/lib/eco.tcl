@@ -10,9 +10,7 @@ set_dont_use $dont_use_cells
 
 # The finish stage's parasitics. Extracting here instead would drop the
 # router's patches from the database.
-foreach corner $corner_names {
-  read_spef -corner $corner $out/final.spef
-}
+read_corner_spefs final
 
 # Every signal net's pins, with their cells' masters and places, so that
 # the nets that the repair touches can be found afterwards
@@ -100,5 +98,5 @@ write_def $out/eco.def
 write_verilog -remove_cells $fill_cells $out/eco.v
 
 # timing on a fresh extraction
-extract_kit $out/eco.spef
+extract_kit eco
 report_stage eco

@@ -20,7 +20,7 @@ write_db $out/final.odb
 write_def $out/final.def
 write_verilog -remove_cells $fill_cells $out/final.v
 
-extract_kit $out/final.spef
+extract_kit final
 
 # antennas and clocks
 set antenna_nets [check_antennas -report_file $out/final_antennas.rpt]

@@ -22,6 +22,6 @@ read_constraints $sdc_func
 if {$source eq "placed"} {
   estimate_parasitics -placement
 } else {
-  read_spef $out/$source.spef
+  read_spef $out/$source[expr {$corner eq "typical" ? "" : "_$corner"}].spef
 }
 write_timing_model -library_name ${top}_$corner $out/${top}_$corner.lib

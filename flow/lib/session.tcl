@@ -36,28 +36,42 @@ proc set_wire_rc_kit {} {
   }
 }
 
-# Extraction by the kit's rules and cut resistances, which sign-off uses too
-proc extract_kit {spef} {
-  global corner_names
+# Extraction by the kit's rules and cut resistances, which sign-off uses
+# too. The rules are nominal only, so the slow and fast corners get their
+# capacitance times 1.12 and 0.88, as sign-off takes them. The nominal file
+# STAGE.spef serves the typical corner, and STAGE_slow.spef and
+# STAGE_fast.spef the others.
+proc extract_kit {stage} {
+  global out
   foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
   }
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-  write_spef $spef
+  write_spef $out/$stage.spef
+  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+  write_spef $out/${stage}_slow.spef
+  adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+  write_spef $out/${stage}_fast.spef
+  read_corner_spefs $stage
+}
+
+proc read_corner_spefs {stage} {
+  global out corner_names
   foreach corner $corner_names {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $out/${stage}_$corner.spef
   }
 }
 
 # An SDC name that matches nothing is only a warning in OpenSTA, so the
 # session's own output is searched for it. The scan enable is then freed
 # from its case analysis, so that repair buffers it and sees the shift paths
-# as well, with one core period from the port to every load in either clock
-# domain. test_mode stays fixed, because freeing it would time the reset
-# bypass, which no mode uses with a switching reset.
+# as well, with one core period (or the setup's free_port_bound) from the
+# port to every load in either clock domain. test_mode stays fixed, because
+# freeing it would time the reset bypass, which no mode uses with a
+# switching reset.
 proc read_constraints {sdc} {
-  global free_ports clock_period
+  global free_ports clock_period free_port_bound
   utl::teeStringBegin
   read_sdc $sdc
   set text [utl::teeStringEnd]
@@ -67,7 +81,7 @@ proc read_constraints {sdc} {
   }
   foreach port $free_ports {
     unset_case_analysis [get_ports $port]
-    set_max_delay $clock_period -from [get_ports $port]
+    set_max_delay [expr {[info exists free_port_bound] ? $free_port_bound : $clock_period}] -from [get_ports $port]
   }
 }
 

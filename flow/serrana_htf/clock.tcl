@@ -1,15 +1,131 @@
 # Top clock trees
 
-# clk_core reaches the top's flops, the eight SRAM clock pins and the six
-# tile clock pins. The tree builder takes each tile's insertion delay from
-# the max_clock_tree_path of its timing view, so the top's flops are
-# balanced against the tiles' own registers. Buffers stand only in the
-# centre, so the far tiles hang on long Metal5 wires across the near ones;
-# 100 um between buffers keeps the trunks inside the centre short.
+# The tiles are taken off clk_core while the tree is built. With them on it,
+# the tree builder put the tiles on a macro tree of long wires that it
+# balanced with 152 delay buffers, and the top's registers came out at 3.1
+# to 4.3 ns with a spread of 1.2 ns at the slow corner. Without them the
+# top's own registers and the SRAMs get 1.5 to 2.0 ns. Buffers every 300 um
+# of trunk, with buf_16 allowed, keep the centre's 1,900 um short.
+set block_db [ord::get_db_block]
+set tiles [lmap inst [$block_db getInsts] {
+  if {[[$inst getMaster] getName] ne "htf_tile"} continue
+  set inst
+}]
+foreach tile $tiles {
+  [$tile findITerm clk_core] disconnect
+}
+
 clock_tree_synthesis \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
-  -root_buf sg13g2_buf_8 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -root_buf sg13g2_buf_16 \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
-  -distance_between_buffers 100 \
+  -distance_between_buffers 300 \
   -repair_clock_nets
+
+# A buf_16 beside the port drives everything, so that the port's own driver
+# sees one load.
+set buffer_16 [[ord::get_db] findMaster sg13g2_buf_16]
+set buffer_8 [[ord::get_db] findMaster sg13g2_buf_8]
+set port [$block_db findBTerm clk_core]
+set port_net [$port getNet]
+set root_net [odb::dbNet_create $block_db clk_core_root]
+$root_net setSigType CLOCK
+foreach pin [$port_net getITerms] {
+  $pin disconnect
+  $pin connect $root_net
+}
+set port_box [$port getBBox]
+set port_buffer [odb::dbInst_create $block_db $buffer_16 clkbuf_port_clk_core]
+$port_buffer setLocation [$port_box xMin] [expr {[$port_box yMin] - 20000}]
+$port_buffer setPlacementStatus PLACED
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm X] connect $root_net
+
+# Each row of three tiles hangs on a buf_16 at the centre's edge, beside the
+# tile pins, which drives the long Metal5 wires across the near tiles.
+foreach side {west east} indices {{0 1 2} {3 4 5}} {
+  set pins [lmap index $indices {[$block_db findInst u_tile_$index] findITerm clk_core}]
+  set edges [lmap pin $pins {[$pin getBBox] xMin}]
+  if {$side eq "west"} {
+    set x [expr {[tcl::mathfunc::max {*}$edges] + 25000}]
+  } else {
+    set x [expr {[tcl::mathfunc::min {*}$edges] - 30000}]
+  }
+  set buffer [odb::dbInst_create $block_db $buffer_16 clkbuf_tiles_$side]
+  $buffer setLocation $x [[[lindex $pins 0] getBBox] yMin]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block_db clk_core_tiles_$side]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $root_net
+  [$buffer findITerm X] connect $net
+  foreach pin $pins {
+    $pin connect $net
+  }
+}
+global_connect
+detailed_placement
+
+# The tiles' registers sit behind their own tree, whose insertion delay the
+# tile's slow view gives as max_clock_tree_path on clk_core. The side that
+# arrives early is delayed by buf_8 stages at its root until the mean
+# arrival of the tiles' registers and that of the top's registers are
+# within half a stage.
+set view [open build/htf_tile/htf_tile_slow.lib]
+set text [read $view]
+close $view
+if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-\d.]+)"\)} $text -> tile_insertion]} {
+  utl::error FLW 61 "no max_clock_tree_path in the tile's slow view"
+}
+
+proc mean_arrivals {} {
+  global tile_insertion
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set top {}
+  set tiles {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies {}] clk_core] {
+    set time [sta::time_sta_ui [dict get $corners slow]]
+    if {[string match u_tile_* [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend tiles [expr {$time + $tile_insertion}]
+    } else {
+      lappend top $time
+    }
+  }
+  return [list [expr {[tcl::mathop::+ {*}$top] / [llength $top]}] [expr {[tcl::mathop::+ {*}$tiles] / [llength $tiles]}]]
+}
+
+set stages 0
+while 1 {
+  lassign [mean_arrivals] top_mean tile_mean
+  utl::info FLW 62 [format "top registers %.3f ns, tile registers %.3f ns, %d delay stages" $top_mean $tile_mean $stages]
+  set difference [expr {$tile_mean - $top_mean}]
+  if {abs($difference) < 0.06 || $stages >= 12} break
+
+  # one buf_8 in front of every load of the early side
+  set early [expr {$difference > 0 ? "top" : "tiles"}]
+  set late_net [odb::dbNet_create $block_db clk_core_delay_$stages]
+  $late_net setSigType CLOCK
+  set moved 0
+  foreach pin [$root_net getITerms] {
+    set name [[$pin getInst] getName]
+    if {$name eq "clkbuf_port_clk_core" || [string match clkbuf_delay_* $name]} continue
+    if {[string match clkbuf_tiles_* $name] != ($early eq "tiles")} continue
+    $pin disconnect
+    $pin connect $late_net
+    incr moved
+  }
+  if {!$moved} {
+    odb::dbNet_destroy $late_net
+    break
+  }
+  set stage [odb::dbInst_create $block_db $buffer_8 clkbuf_delay_$stages]
+  $stage setLocation [$port_box xMin] [expr {[$port_box yMin] - 40000}]
+  $stage setPlacementStatus PLACED
+  [$stage findITerm A] connect $root_net
+  [$stage findITerm X] connect $late_net
+  set root_net $late_net
+  incr stages
+  global_connect
+  detailed_placement
+}

@@ -5,6 +5,12 @@ set clock_period 7.5
 set sdc_func constraints/serrana_htf_func.sdc
 set free_ports {scan_en}
 
+# The scan enable crosses the whole strip to six tiles and 4,400 flops. It
+# only switches in shift, where 16 ns of the 40 ns period are left inside
+# the block, so the flow bounds it by that plus its 3 ns functional input
+# delay, rather than by one core period.
+set free_port_bound 19.0
+
 # synthesis, with the tile hardened on its own and read as its netlist's ports
 set sram RM_IHPSG13_2P_256x32_c2_bm_bist
 set synth_black_boxes {build/htf_tile/synth.v}
