@@ -6,11 +6,11 @@ SIGNOFF_JOBS ?= 8
 
 ci: ci-function ci-model ci-early ci-targets
 
-# Lock, design rules, bench and mutants at both levels; the tile is tested
+# Lock, design rules, bench, mutants and coverage at both levels; the tile is tested
 # where it stands, through the top's bench
 ci-function:
-	signoff run signoff/htf_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/ci/htf_tile
-	signoff run signoff/serrana_htf.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/ci/serrana_htf
+	signoff run signoff/htf_tile.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/ci/htf_tile
+	signoff run signoff/serrana_htf.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/ci/serrana_htf
 
 # Model unit tests and the crossbar routing sweep at 24, 32 and 40 columns
 ci-model:
