@@ -26,7 +26,7 @@ sdc_serrana_htf := constraints/htf_environment.sdc constraints/serrana_htf_func.
 netlists_htf_tile :=
 netlists_serrana_htf := build/htf_tile/synth.v
 views_htf_tile :=
-views_serrana_htf := build/htf_tile/htf_tile_top.lef build/htf_tile/htf_tile_slow.lib build/htf_tile/htf_tile_typical.lib build/htf_tile/htf_tile_fast.lib
+views_serrana_htf := build/htf_tile/htf_tile_top.lef build/htf_tile/htf_tile_shapes.lef build/htf_tile/htf_tile_slow.lib build/htf_tile/htf_tile_typical.lib build/htf_tile/htf_tile_fast.lib
 
 .PHONY: all tile-synth tile-floorplan tile-grid tile-global tile-place tile-congestion tile-image tile-views \
 	top-synth top-floorplan top-grid top-global top-place top-congestion top-image ci clean FORCE
@@ -105,8 +105,12 @@ build/%/congestion.rpt: build/%/congestion.sum
 	@$(call openroad,congestion)
 
 build/%/placed.png: build/%/placed.odb flow/lib/image.tcl
-	QT_QPA_PLATFORM=offscreen BLOCK=$* OUT=build/$* $(OPENROAD) flow/lib/image.tcl > build/$*/image.log 2>&1
+	QT_QPA_PLATFORM=offscreen STAGE=placed BLOCK=$* OUT=build/$* $(OPENROAD) flow/lib/image.tcl > build/$*/image.log 2>&1
 	convert build/$*/placed_full.png -resize 400x -colors 16 $@
+
+build/%/eco.png: build/%/eco.odb flow/lib/image.tcl
+	QT_QPA_PLATFORM=offscreen STAGE=eco BLOCK=$* OUT=build/$* $(OPENROAD) flow/lib/image.tcl > build/$*/image.log 2>&1
+	convert build/$*/eco_full.png -resize 600x -colors 16 $@
 
 # Tile views for the top: the abstracts, and a timing view for each corner
 # in a session of its own, because a session with both corners gives every
@@ -122,7 +126,7 @@ build/htf_tile/htf_tile.lef: build/htf_tile/abstract.sum
 	SOURCE=$(TILE_VIEWS_FROM) BLOCK=htf_tile OUT=build/htf_tile $(OPENROAD) flow/lib/abstract.tcl > build/htf_tile/abstract.log 2>&1 \
 		|| { tail -n 30 build/htf_tile/abstract.log; exit 1; }; grep -h 'FLW-0040' build/htf_tile/abstract.log
 
-build/htf_tile/htf_tile_top.lef: build/htf_tile/htf_tile.lef
+build/htf_tile/htf_tile_top.lef build/htf_tile/htf_tile_shapes.lef: build/htf_tile/htf_tile.lef
 	@test -f $@
 
 build/htf_tile/model.sum: $(tile_views_source) FORCE

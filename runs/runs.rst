@@ -4,8 +4,9 @@ Runs
 Each run that decided something has a record beside this table. Times are
 at the slow corner with the functional SDC and ideal clocks. Hold is at the
 fast corner, before any hold repair. Overflow is the global router's total
-on the placed block. Run 04 is the first routed run, timed by sign-off with extracted
-parasitics and a built clock tree after hold repair; its DRC count is zero.
+on the placed block. Runs 04, 06 and 07 are routed runs, timed by sign-off
+with extracted parasitics and built clock trees after hold repair. Their DRC
+counts are zero, zero and 22 (Metal3 spacing beside the tiles' pins).
 
 .. list-table::
    :header-rows: 1
@@ -51,6 +52,30 @@ parasitics and a built clock tree after hold repair; its DRC count is zero.
      - 0.015
      - 0
      - 357,985
+   * - `05 <05_top_global_route.rst>`_
+     - serrana_htf
+     - global route of the placed top, abstract variants
+     - 
+     - 
+     - 
+     - 87,398 to 1
+     - 
+   * - `06 <06_tile_signoff.rst>`_
+     - htf_tile
+     - ECO, GDS, full sign-off (SIGNOFF PASS)
+     - +0.026
+     - 0.0
+     - 0.051
+     - 0
+     - 357,974
+   * - `07 <07_top_signoff.rst>`_
+     - serrana_htf
+     - ECO, GDS, full sign-off (7 checks fail)
+     - +0.0005
+     - 0.0
+     - -0.004
+     - 0
+     - 550,300
 
 The back-end stages of the tile have their own records: clock tree
 (`tile-backend-1 <tile-backend-1.rst>`_), routing and GDS

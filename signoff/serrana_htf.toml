@@ -21,7 +21,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "htf_tile"
-lef = "build/htf_tile/htf_tile.lef"
+lef = "build/htf_tile/htf_tile_top.lef"
 gds = "build/htf_tile/eco.gds"
 lib = { slow = "build/htf_tile/htf_tile_slow.lib", typical = "build/htf_tile/htf_tile_typical.lib", fast = "build/htf_tile/htf_tile_fast.lib" }
 
@@ -51,3 +51,38 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the flow after global placement"
+
+# Clock-domain crossings of the link receivers
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_link[*].u_link_rx.g_read_sync[*].u_sync.data_in_reg", "g_link[*].u_link_rx.g_write_sync[*].u_sync.data_in_reg"]
+reason = "FIFO read and write pointers, Gray coded, one two-flop synchronizer a bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_link[*].u_link_rx.link_running_reg"]
+reason = "the core side's running flag, which acknowledges a link reset back to the link side through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_link_n"]
+to = ["g_link[*].u_link_rx.u_link_reset_sync.stage1_reg"]
+reason = "a link reset reaches the core side of each receiver as a level through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_link_n"]
+to = ["u_link_reset.stage1_reg", "u_link_reset.stage2_reg"]
+reason = "reset synchronizer of the link domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.stage1_reg", "u_core_reset.stage2_reg", "u_link_core_reset.stage1_reg", "u_link_core_reset.stage2_reg", "u_link_reset.stage1_reg", "u_link_reset.stage2_reg"]
+reason = "reset synchronizers of the core domain, and the core reset that also resets the link domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_link[*].u_link_rx.g_word[*].held[*]_reg"]
+to = ["g_link[*].u_link_rx.word[*]_reg"]
+reason = "FIFO words, read only once the synchronized write pointer has passed them"

@@ -76,12 +76,6 @@ failures=$(grep -c ' FAIL ' "$lines")
   echo
   echo "Inputs:"
   sort -u "$inputs"
-  case $corners in *slow*fast* | *fast*slow*)
-    [ "${FLAT_SPEF_SLOW:-same}" = "${FLAT_SPEF_FAST:-same}" ] &&
-      echo "The top's parasitics are the same file at both corners."
-    [ "${FLAT_TILE_SPEF_SLOW:-same}" = "${FLAT_TILE_SPEF_FAST:-same}" ] &&
-      echo "The tile's parasitics are the same file at both corners."
-  esac
   echo
   echo "Three worst paths of each kind, with slack, startpoint and endpoint:"
   cat "$paths"

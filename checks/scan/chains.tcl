@@ -24,8 +24,9 @@ if {[info exists ::env(TILE_CHAINS)]} {
   close $handle
 }
 
-# The stages that a net leads to through buffers and inverters, each with the
-# inversions on its way: scan inputs of flops and tiles, and the scan-out port.
+# The stages that a net leads to through buffers, hold delay cells and
+# inverters, each with the inversions on its way: scan inputs of flops and
+# tiles, and the scan-out port.
 proc next_stages {net out_name} {
   set stages {}
   set pending [list $net 0]
@@ -42,7 +43,7 @@ proc next_stages {net out_name} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SCD" || ([[$inst getMaster] isBlock] && [string match scan_in* $pin])} {
         lappend stages [list $iterm $inverted]
-      } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] -> kind]} {
+      } elseif {[regexp {^sg13g2_(buf|inv|dlygate\w*)_} [[$inst getMaster] getName] -> kind]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet] [expr {$inverted ^ ($kind eq "inv")}]

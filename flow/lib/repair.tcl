@@ -8,7 +8,7 @@ set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
 buffer_ports
-repair_design
+repair_design {*}[expr {[info exists repair_margins] ? $repair_margins : {}}]
 repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
 repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]
 

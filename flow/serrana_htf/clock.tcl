@@ -23,6 +23,37 @@ clock_tree_synthesis \
   -distance_between_buffers 300 \
   -repair_clock_nets
 
+# The tree builder left the root of clk_link driving 16 buffers, against the
+# library's fanout limit of 8, so any tree buffer above 8 loads is split in
+# two with the same input.
+set splits 0
+set split 1
+while {$split} {
+  set split 0
+  foreach buffer [$block_db getInsts] {
+    if {![string match clkbuf* [$buffer getName]]} continue
+    set output [[$buffer findITerm X] getNet]
+    set loads [lmap pin [$output getITerms] {
+      if {![$pin isInputSignal]} continue
+      set pin
+    }]
+    if {[llength $loads] <= 8} continue
+    incr splits
+    set twin [odb::dbInst_create $block_db [$buffer getMaster] clkbuf_split_$splits]
+    $twin setLocation {*}[$buffer getLocation]
+    $twin setPlacementStatus PLACED
+    set net [odb::dbNet_create $block_db clk_split_$splits]
+    $net setSigType CLOCK
+    [$twin findITerm A] connect [[$buffer findITerm A] getNet]
+    [$twin findITerm X] connect $net
+    foreach pin [lrange $loads [expr {[llength $loads] / 2}] end] {
+      $pin disconnect
+      $pin connect $net
+    }
+    incr split
+  }
+}
+
 # A buf_16 beside the port drives everything, so that the port's own driver
 # sees one load.
 set buffer_16 [[ord::get_db] findMaster sg13g2_buf_16]

@@ -78,13 +78,83 @@ foreach inst [$block_db getInsts] {
 }
 
 # Metal4 blockage over each tile, which the tile's abstract for the top
-# leaves out so that the global router keeps Metal5 open above it
+# leaves out so that the global router keeps Metal5 open above it. Metal3
+# is blocked too, from the end of the pins inward: the detailed router
+# took wrong-way jogs 1.7 um into a tile's own Metal3 cover to reach its
+# pins, which touched the tile's wires there (sign-off's LVS at the macro
+# edge, run 07). The pins are reached along Metal3 from the channel.
+set metal3 [[ord::get_db_tech] findLayer Metal3]
 set metal4 [[ord::get_db_tech] findLayer Metal4]
+set pin_depth [expr {round(0.8 * $dbu)}]
 foreach inst [$block_db getInsts] {
   if {[[$inst getMaster] getName] ne "htf_tile"} continue
   set box [$inst getBBox]
   odb::dbObstruction_create $block_db $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  if {[$inst getOrient] eq "MY"} {
+    odb::dbObstruction_create $block_db $metal3 [$box xMin] [$box yMin] [expr {[$box xMax] - $pin_depth}] [$box yMax]
+  } else {
+    odb::dbObstruction_create $block_db $metal3 [expr {[$box xMin] + $pin_depth}] [$box yMin] [$box xMax] [$box yMax]
+  }
 }
+
+# The tile's own Metal3 between its pins, within the first 1.5 um that the
+# abstract leaves open, is blocked shape by shape. Unseen, it put 22 Metal3
+# spacing faults beside the pins of the top's wires (run 07). The shapes
+# come from the tile's full-shape abstract, and those that touch a pin
+# belong to that pin's net and are left out.
+set source [open build/htf_tile/htf_tile_shapes.lef]
+set pins {}
+set edge_shapes {}
+set section ""
+set layer ""
+set pin ""
+while {[gets $source line] >= 0} {
+  if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+    set section pin
+  } elseif {[regexp {^\s*OBS\s*$} $line]} {
+    set section obstructions
+  } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+  } elseif {$layer eq "Metal3" && [regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1] && $x0 < 1.5} {
+    if {$section eq "pin" && $pin ni {VDD VSS}} {
+      lappend pins [list $x0 $y0 $x1 $y1]
+    } elseif {$section eq "obstructions"} {
+      lappend edge_shapes [list $x0 $y0 $x1 $y1]
+    }
+  }
+}
+close $source
+proc touches {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}
+}
+set kept {}
+foreach shape $edge_shapes {
+  set free 1
+  foreach pin $pins {
+    if {[touches $shape $pin]} {
+      set free 0
+      break
+    }
+  }
+  if {$free} {
+    lassign $shape x0 y0 x1 y1
+    lappend kept [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round(min($x1, 1.5) * $dbu)}] [expr {round($y1 * $dbu)}]]
+  }
+}
+foreach inst [$block_db getInsts] {
+  if {[[$inst getMaster] getName] ne "htf_tile"} continue
+  set box [$inst getBBox]
+  foreach shape $kept {
+    lassign $shape x0 y0 x1 y1
+    if {[$inst getOrient] eq "MY"} {
+      odb::dbObstruction_create $block_db $metal3 [expr {[$box xMax] - $x1}] [expr {[$box yMin] + $y0}] [expr {[$box xMax] - $x0}] [expr {[$box yMin] + $y1}]
+    } else {
+      odb::dbObstruction_create $block_db $metal3 [expr {[$box xMin] + $x0}] [expr {[$box yMin] + $y0}] [expr {[$box xMin] + $x1}] [expr {[$box yMin] + $y1}]
+    }
+  }
+}
+utl::info FLW 22 "[llength $kept] tile Metal3 shapes blocked beside the pins of each tile, [expr {[llength $edge_shapes] - [llength $kept]}] left to their pins"
 
 # No rows under the macros, their halos or the channels between the tiles
 cut_rows -halo_width_x [expr {$channel / 2}] -halo_width_y $sram_halo

@@ -38,6 +38,11 @@ set pin_layer Metal4
 # placement
 set place_density 0.60
 
+# The wires to the far tiles run up to 1.4 mm from the centre's edge, and
+# extraction at the slow corner reads them 12% heavier than placement
+# estimates, which left a flop driving 378 fF against its 300 fF limit.
+set repair_margins {-slew_margin 20 -cap_margin 20}
+
 # scan chains by clock domain, each from its scan-in port to its scan-out port
 set scan_enable scan_en
 set scan_chains {

@@ -12,60 +12,78 @@ review table is [doc/design_review.rst](doc/design_review.rst) and the
 notes for the chip's top level are in
 [doc/integration.rst](doc/integration.rst).
 
-![Placed top level: six tiles, four SRAMs](runs/serrana_htf_placed.png)
+![Routed top level: six tiles, four SRAMs, Metal5 across the near tiles](runs/serrana_htf_routed.png)
 
-The design is **not signed off**. Both levels are synthesized at full size
-and placed at 7.5 ns. The tile is routed, streamed to GDS and through a full
-`signoff run`, which passes every check but slack (SIGNOFF FAIL, two slow
-corner misses listed in `signoff/pending`). The top is placed only. The
-status of each target is in the table below and in [runs/](runs/).
+The design is **not signed off**. The tile is signed off: `signoff run
+signoff/htf_tile.toml` on its ECO database gives SIGNOFF PASS (run 06).
+The top has been routed to GDS and through a full `signoff run` (run 07),
+which passes 24 checks and fails seven, listed below and in
+`signoff/pending`. The status of each target is in the table and in
+[runs/](runs/).
 
 ## Targets and results
 
-Figures from placement are at the slow corner (1.08 V, 125 C) with the
-functional SDC, 5% derating and ideal clocks; they are not sign-off
-figures. Bench figures come from the workload run of the testbench on the
-RTL of commit 4a5b6ed.
+Sign-off figures are at the slow corner (1.08 V, 125 C) for setup and at
+the fast corner for hold, on extracted parasitics, with 5% derating and
+built clock trees. The top's sign-off times the tiles by their timing
+views. Bench figures come from the workload run of the testbench on the RTL
+of the freeze commit below.
 
-| target | limit | measured | source |
+| target | limit | measured | run, commit |
 |---|---|---|---|
-| clk_core setup, tile | 7.5 ns, WNS >= 0 at sign-off (>= -0.375 ns at placement) | WNS -0.057 ns after placement; -0.221 ns at sign-off after routing | runs 02, 04 |
-| recovery, tile | >= 0 | -0.108 ns (reset tree from `rst_n`) | run 04, open |
-| hold, tile | >= 0 at the fast corner | +0.015 ns | run 04 |
-| tile DRC, LVS, antennas, routing | kit rules, no waiver | pass | run 04 |
-| static IR drop, tile | 1% per rail | 0.06% | run 04 |
-| clk_core setup, top | as above | WNS -0.075 ns, TNS -0.1 ns after detailed placement | run 03 |
-| hold, top | >= 0 at the fast corner | -0.614 ns before hold repair (SRAM `A_DIN`) | run 03 |
-| coverage | 90% of lines and branches | tile 100% and 100%, top 98.9% and 96.5% | run 04; bench on commit 4a5b6ed |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run 06, 699af5c |
+| clk_core setup, tile | 7.5 ns, WNS >= 0 | +0.026 ns | run 06 |
+| hold, tile | >= 0 at the fast corner | +0.051 ns | run 06 |
+| recovery, tile | >= 0 | met (edge reset register) | run 06 |
+| tile DRC, LVS, antennas, routing | kit rules, no waiver | pass | run 06 |
+| static IR drop, tile | 1% per rail, fed at its TopVia2 cuts | 0.059% | run 06 |
+| clk_core setup, top | 7.5 ns, WNS >= 0 | +0.0005 ns | run 07, 1a73dd5 |
+| hold, top | >= 0 at the fast corner | -0.004 ns (one SRAM address pin) | run 07, open |
+| top DRC | kit rules, no waiver | 22 Metal3 spacing faults beside tile pins | run 07, open |
+| top LVS | clean | one wire touching a tile's inner Metal3 | run 07, open |
+| electrical, top | Liberty and SDC limits, fanout 8 | 1 capacitance, 1 slew and 1 fanout miss | run 07, open |
+| crossings, top | every crossing listed | 1066 unlisted (configuration added after the run) | run 07, open |
+| static IR drop, top | 1% per rail, fed at the chip's landings every 302.4 um | pass | run 07 |
+| power, workload | | tile 10.65 mW, top 108 mW | runs 06, 07 |
+| global route overflow, top | 0 | 0 | runs 05, 07 |
+| clock skew, top registers | ports within 500 ps of the mean | clocks check passes; arrivals 2.45 to 2.73 ns at placement | run 07 |
+| coverage | 90% of lines and branches | tile 100% and 98.5%, top 99.3% and 97.0% | RTL freeze |
 | throughput | one slice of 32 hits every 16 cycles | 16 cycles (`bench_slice_cycles`) | bench, workload |
 | latency, first read to first packet word | 40 cycles | 37 cycles (`bench_latency_cycles`) | bench, workload |
-| tile size | 16,500 cells (planned), TILE_COLUMNS 24 to 40 | 21,965 cells, 2,212 flops, 292,100 um2 at TILE_COLUMNS = 24 (26,973 at 32, 32,792 at 40) | first synthesis |
-| top's own logic | 15,000 cells (planned) | 18,757 cells, 4,443 flops, 369,700 um2 | run 03 |
-| tile utilisation | 58% | outline from 58% of the synthesized area (641 x 920 um); 60.3% placed | run 02 |
-| centre utilisation | 46% | centre 1,936 um wide from 46%; die 5,925 x 940 um (6.3:1) | run 03 |
-| channels | at most 30 um | 20.16 um | run 03 |
-| global route overflow, top | 0 | 70,130, all on Metal3 over the tiles | run 03, open |
-| top routing, DRC, LVS, IR drop, power | kit rules, 1% | not run yet | |
+| tile size | 16,500 cells (planned), TILE_COLUMNS 24 to 40 | 22,027 cells at TILE_COLUMNS = 24, 357,974 um2 placed and routed | run 06 |
+| top's own logic | 15,000 cells (planned) | 18,757 cells, 4,443 flops; cell area 550,300 um2 as sign-off reports it | run 07 |
+| tile utilisation | 58% | outline from 58% of the synthesized area, 641.76 x 920 um | run 06 |
+| centre utilisation | 46% | centre 1,936 um wide from 46%; die 5,928 x 940 um (6.3:1) | run 07 |
+| channels | at most 30 um | 20.16 um | run 07 |
 
-The tile's size is above the plan because the peak search needs a
-comparator per neighbouring column pair and eight row trees, about 11,500
-cells at 32 columns against the planned 4,000, and the counter update
-takes 13,600 against 10,500. Following the rule that the column count is
-the accepted value nearest 16,500 cells, TILE_COLUMNS is 24, so the six
-tiles cover 144 columns.
+## RTL freeze
+
+The RTL is frozen at commit 7659cf9, the last RTL change (the tile's edge
+reset register, made for the tile's recovery miss in run 04). The measured
+outline that 58% in the tiles and 46% in the centre region give is:
+
+| level | cell area | outline |
+|---|---|---|
+| tile | 357,974 um2 placed and routed (292,361 um2 synthesized) | 641.76 x 920 um, 0.590 mm2 |
+| top | 550,300 um2 as sign-off reports the cell area (434,277 um2 synthesized with scan flops, without the SRAMs) | 5,928 x 940 um, 5.572 mm2 |
 
 Open items:
 
-* The top's global route overflows on the placed design of run 03.
-* The tile misses setup by 0.221 ns and recovery by 0.108 ns at the slow
-  corner (run 04). The top has no clock tree, routing or GDS, and no
-  hand-off views are written yet. Flat timing across the levels is not run.
-* A tile-level bench (`tb/htf_tile_tb.sv`) catches the tile mutants that
-  the top's bench leaves; one survivor (held candidates written on a take)
-  is thought equivalent at the ports but is not proved. The top's two
-  survivors are the reset bypass in `test_mode`, which no functional run
-  reaches, and a window constant of the hit router whose change only
-  routes a hit to a tile that then drops its votes.
+* Top sign-off misses of run 07, each in `signoff/pending`: hold by 4 ps on
+  one SRAM address pin, three electrical limits, Metal3 spacing and one
+  touching wire beside the tiles' pins, and the unlisted crossings. The
+  fixes are in the flow and configuration (run 07 record); the next run
+  on them has not finished.
+* The top's scan shift, the flat timing check and the kit's stricter
+  antenna deck have not been run on the routed top. `make signoff`
+  (every level from a clean checkout, then sign-off and the project's own
+  checks) has not been run end to end.
+* Mutant survivors, thought equivalent but not proved: in the tile, held
+  candidates written on a take, and three registers (`clear_in`, `copy`,
+  `clear`) without reset, which load from registers still in reset at the
+  first edge; at the top, the reset bypass in `test_mode`, which no
+  functional run reaches, and a window constant of the hit router whose
+  change only routes a hit to a tile that then drops its votes.
 
 ## Building and testing
 
@@ -77,12 +95,16 @@ rebuilt from the committed files.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design rules, bench and mutants at both levels, model tests, the tile through placement, early sign-off of both levels, and the floorplan and scan target check with its bad-input case |
+| `make ci` | the test command: lock, design rules, bench, mutants and coverage at both levels, model tests, the tile through placement, early sign-off of both levels, and the floorplan and scan target check with its bad-input case |
 | `make tile-place`, `make top-place` | one level through detailed placement |
-| `make tile-gds` | the tile's clock tree, routing, fill and GDS |
+| `make tile-gds`, `make top-gds` | one level's clock tree, routing, fill, ECO and GDS (the top builds the tile first) |
+| `make handoff` | hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF at each corner, SDC |
+| `make signoff` | every level from a clean checkout to its hand-off views, then `signoff run` at both levels and the project's own checks (`checks/signoff.sh`) |
 | `signoff run signoff/htf_tile.toml` | the tile's full sign-off, after `make tile-gds` |
+| `make flat-timing` | flat timing of the routed top with each tile through its own netlist and SPEF, both modes, slow and fast, with clock arrival at port registers and across tile pins |
 | `checks/xstate/run.sh` | four-state simulation of the synthesized netlists: no control output unknown after reset |
-| `checks/scan/run.sh htf_tile` or `serrana_htf` | shift through every scan chain of the placed database |
+| `checks/scan/run.sh htf_tile` or `serrana_htf` | shift through every scan chain of the placed database (`STAGE=eco` for the finished one) |
+| `checks/power/sources.tcl` | writes the IR feed points of both levels from the top's grid |
 | `checks/targets.sh` | floorplan, pin, layer and scan targets of the placed levels |
 
 The bench runs under `signoff` (`signoff run signoff/serrana_htf.toml --only
