@@ -4,9 +4,10 @@ Runs
 Each run that decided something has a record beside this table. Times are
 at the slow corner with the functional SDC and ideal clocks. Hold is at the
 fast corner, before any hold repair. Overflow is the global router's total
-on the placed block. Runs 04, 06 and 07 are routed runs, timed by sign-off
-with extracted parasitics and built clock trees after hold repair. Their DRC
-counts are zero, zero and 22 (Metal3 spacing beside the tiles' pins).
+on the placed block. Runs 04, 06, 07 and 08 are routed runs, timed by
+sign-off with extracted parasitics and built clock trees after hold repair.
+Their DRC counts are zero, zero, 22 (Metal3 spacing beside the tiles' pins)
+and zero.
 
 .. list-table::
    :header-rows: 1
@@ -76,6 +77,14 @@ counts are zero, zero and 22 (Metal3 spacing beside the tiles' pins).
      - -0.004
      - 0
      - 550,300
+   * - `08 <08_top_signoff.rst>`_
+     - serrana_htf
+     - ECO, GDS, full sign-off
+     - -0.040
+     - -0.04
+     - pass
+     - 0
+     - 553,790
 
 The back-end stages of the tile have their own records: clock tree
 (`tile-backend-1 <tile-backend-1.rst>`_), routing and GDS

@@ -16,10 +16,11 @@ notes for the chip's top level are in
 
 The design is **not signed off**. The tile is signed off: `signoff run
 signoff/htf_tile.toml` on its ECO database gives SIGNOFF PASS (run 06).
-The top has been routed to GDS and through a full `signoff run` (run 07),
-which passes 24 checks and fails seven, listed below and in
-`signoff/pending`. The status of each target is in the table and in
-[runs/](runs/).
+The top has been routed to GDS and through two full `signoff run`s (runs
+07 and 08). The last one misses setup by 40 ps on one endpoint, one slew
+limit and one gate-level simulation run, listed with the project's own
+open checks in `signoff/pending`. The status of each target is in the
+table and in [runs/](runs/).
 
 ## Targets and results
 
@@ -37,24 +38,28 @@ of the freeze commit below.
 | recovery, tile | >= 0 | met (edge reset register) | run 06 |
 | tile DRC, LVS, antennas, routing | kit rules, no waiver | pass | run 06 |
 | static IR drop, tile | 1% per rail, fed at its TopVia2 cuts | 0.059% | run 06 |
-| clk_core setup, top | 7.5 ns, WNS >= 0 | +0.0005 ns | run 07, 1a73dd5 |
-| hold, top | >= 0 at the fast corner | -0.004 ns (one SRAM address pin) | run 07, open |
-| top DRC | kit rules, no waiver | 22 Metal3 spacing faults beside tile pins | run 07, open |
-| top LVS | clean | one wire touching a tile's inner Metal3 | run 07, open |
-| electrical, top | Liberty and SDC limits, fanout 8 | 1 capacitance, 1 slew and 1 fanout miss | run 07, open |
-| crossings, top | every crossing listed | 1066 unlisted (configuration added after the run) | run 07, open |
-| static IR drop, top | 1% per rail, fed at the chip's landings every 302.4 um | pass | run 07 |
-| power, workload | | tile 10.65 mW, top 108 mW | runs 06, 07 |
-| global route overflow, top | 0 | 0 | runs 05, 07 |
-| clock skew, top registers | ports within 500 ps of the mean | clocks check passes; arrivals 2.45 to 2.73 ns at placement | run 07 |
+| clk_core setup, top | 7.5 ns, WNS >= 0 | -0.040 ns, 1 endpoint (run 07: +0.0005 ns) | run 08, f5dee44, open |
+| hold, top | >= 0 at the fast corner | pass (run 07: -0.004 ns) | run 08 |
+| top DRC | kit rules, no waiver | pass, 0 (run 07: 22 Metal3 spacing faults beside tile pins) | run 08 |
+| top LVS | clean | pass (run 07: one wire touching a tile's Metal3) | run 08 |
+| electrical, top | Liberty and SDC limits, fanout 8 | one slew miss, 2.58 of 2.507 ns | run 08, open |
+| crossings, top | every crossing listed | pass | run 08 |
+| gate-level simulation, top | 20 runs | 19 pass; `core_reset` seed 7 trips the tile's reset assertion | run 08, open |
+| flat timing (own check) | slack >= 0, skew across tile pins 0.5 ns | setup -0.040 ns, hold +0.015 ns; skew across tile pins up to 0.838 ns | run 08, open |
+| scan shift (own check) | every chain | tile 2 of 2 on its ECO database; top 13 of 16 on its ECO database, 16 of 16 placed | runs 06, 08, open |
+| four-state reset (own check) | no control output unknown after reset | pass at both levels | synthesized netlists |
+| static IR drop, top | 1% per rail, fed at the chip's landings every 302.4 um | pass | runs 07, 08 |
+| power, workload | | tile 10.65 mW, top 108.2 mW | runs 06, 08 |
+| global route overflow, top | 0 | 0 | runs 05, 07, 08 |
+| clock skew, top registers | ports within 500 ps of the mean | clocks check passes; port registers within 0.437 ns in flat timing | run 08 |
 | coverage | 90% of lines and branches | tile 100% and 98.5%, top 99.3% and 97.0% | RTL freeze |
 | throughput | one slice of 32 hits every 16 cycles | 16 cycles (`bench_slice_cycles`) | bench, workload |
 | latency, first read to first packet word | 40 cycles | 37 cycles (`bench_latency_cycles`) | bench, workload |
 | tile size | 16,500 cells (planned), TILE_COLUMNS 24 to 40 | 22,027 cells at TILE_COLUMNS = 24, 357,974 um2 placed and routed | run 06 |
-| top's own logic | 15,000 cells (planned) | 18,757 cells, 4,443 flops; cell area 550,300 um2 as sign-off reports it | run 07 |
+| top's own logic | 15,000 cells (planned) | 18,757 cells, 4,443 flops; cell area 553,790 um2 as sign-off reports it | run 08 |
 | tile utilisation | 58% | outline from 58% of the synthesized area, 641.76 x 920 um | run 06 |
 | centre utilisation | 46% | centre 1,936 um wide from 46%; die 5,928 x 940 um (6.3:1) | run 07 |
-| channels | at most 30 um | 20.16 um | run 07 |
+| channels | at most 30 um, no top cells | 20.16 um; 451 top cells in the strips beside the centre | run 08, open |
 
 ## RTL freeze
 
@@ -64,20 +69,23 @@ outline that 58% in the tiles and 46% in the centre region give is:
 
 | level | cell area | outline |
 |---|---|---|
-| tile | 357,974 um2 placed and routed (292,361 um2 synthesized) | 641.76 x 920 um, 0.590 mm2 |
-| top | 550,300 um2 as sign-off reports the cell area (434,277 um2 synthesized with scan flops, without the SRAMs) | 5,928 x 940 um, 5.572 mm2 |
+| tile | 357,974 um2 placed and routed, run 06 (292,361 um2 synthesized) | 641.76 x 920 um, 0.590 mm2 |
+| top | 553,790 um2 as sign-off reports the cell area (run 08) (434,277 um2 synthesized with scan flops, without the SRAMs) | 5,928 x 940 um, 5.572 mm2 |
 
 Open items:
 
-* Top sign-off misses of run 07, each in `signoff/pending`: hold by 4 ps on
-  one SRAM address pin, three electrical limits, Metal3 spacing and one
-  touching wire beside the tiles' pins, and the unlisted crossings. The
-  fixes are in the flow and configuration (run 07 record); the next run
-  on them has not finished.
-* The top's scan shift, the flat timing check and the kit's stricter
-  antenna deck have not been run on the routed top. `make signoff`
-  (every level from a clean checkout, then sign-off and the project's own
-  checks) has not been run end to end.
+* The top's last misses (run 08), each in `signoff/pending`: setup by
+  40 ps on one endpoint into a far tile, one net's slew, and one gate-level
+  run in which the tile's reset assertion fires, whose cause is not found.
+* Own checks that fail on the routed top: clock skew across the tile pins
+  (up to 0.838 ns against the flat check's 0.5 ns), the scan shift of the
+  top's three `clk_core` chains behind the clock tree (the check adds no
+  delay on Q, which the kit's models in Icarus need), and 451 top cells in
+  the strips beside the centre, where the floorplan cuts rows only half a
+  channel deep.
+* `make signoff` and `make handoff` have not been run end to end, and the
+  kit's stricter antenna deck has not been run on the top. The top's
+  sign-off figures are not recorded in `runs/signoff.csv` yet.
 * Mutant survivors, thought equivalent but not proved: in the tile, held
   candidates written on a take, and three registers (`clear_in`, `copy`,
   `clear`) without reset, which load from registers still in reset at the
