@@ -16,10 +16,12 @@ notes for the chip's top level are in
 
 The design is **not signed off**. The tile is signed off: `signoff run
 signoff/htf_tile.toml` on its ECO database gives SIGNOFF PASS (run 06).
-The top has been routed to GDS and through two full `signoff run`s (runs
-07 and 08). The last one misses setup by 40 ps on one endpoint, one slew
-limit and one gate-level simulation run, listed with the project's own
-open checks in `signoff/pending`. The status of each target is in the
+The top has been routed to GDS and through full `signoff run`s (runs 07
+and 08). The last one, with `--record`, passed 27 checks, left setup (40 ps
+on one endpoint), one slew limit and one gate-level simulation run open
+in `signoff/pending`, and failed only on that pending list's row for the
+then missing record, which is now removed. The project's own open checks
+are listed there too. The status of each target is in the
 table and in [runs/](runs/).
 
 ## Targets and results
@@ -84,8 +86,7 @@ Open items:
   the strips beside the centre, where the floorplan cuts rows only half a
   channel deep.
 * `make signoff` and `make handoff` have not been run end to end, and the
-  kit's stricter antenna deck has not been run on the top. The top's
-  sign-off figures are not recorded in `runs/signoff.csv` yet.
+  kit's stricter antenna deck has not been run on the top.
 * Mutant survivors, thought equivalent but not proved: in the tile, held
   candidates written on a take, and three registers (`clear_in`, `copy`,
   `clear`) without reset, which load from registers still in reset at the
