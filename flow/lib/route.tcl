@@ -46,6 +46,19 @@ foreach macro [$block_db getInsts] {
     }
   }
 }
+# A diode beside each input pin of the named tiles, on the top's side: the
+# top's wire can reach such a pin along Metal3 while the tile's own diode
+# joins the net only through Metal4.
+if {[info exists tile_input_diodes]} {
+  foreach name $tile_input_diodes {
+    set macro [$block_db findInst $name]
+    foreach input [$macro getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL" || [[$input getMTerm] getName] eq "clk_core"} continue
+      set box [$input getBBox]
+      add_diode [$input getNet] [$box xMin] [$box yMin]
+    }
+  }
+}
 global_connect
 detailed_placement
 check_placement -verbose

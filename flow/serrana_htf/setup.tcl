@@ -50,6 +50,9 @@ set repair_margins {-slew_margin 20 -cap_margin 20 -max_wire_length 600}
 # took on top of them in run 08 (0.4 ns at the worst endpoint)
 set global_route_repair {-setup_margin 0.2}
 
+# tiles whose input pins face the centre get a diode on the top's side
+set tile_input_diodes {u_tile_2 u_tile_3}
+
 # scan chains by clock domain, each from its scan-in port to its scan-out port
 set scan_enable scan_en
 set scan_chains {
