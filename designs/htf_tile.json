@@ -50,7 +50,8 @@
       "+test=core_reset +seed=7",
       "+test=ties +seed=8",
       "+test=backpressure +seed=9",
-      "+test=either_way +seed=10"
+      "+test=either_way +seed=10",
+      "+test=test_mode +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

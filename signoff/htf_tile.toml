@@ -39,7 +39,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[extra_bench]]
 top = "htf_tile_tb"
 files = ["model/htf_model_pkg.sv", "tb/htf_tile_tb.sv"]
-plusargs = ["+test=random +seed=1", "+test=directed +seed=2", "+test=sparse +seed=3", "+test=dense +seed=4"]
+plusargs = ["+test=random +seed=1", "+test=directed +seed=2", "+test=sparse +seed=3", "+test=dense +seed=4", "+test=test_mode +seed=5"]
 
 # Scan chains are stitched by the flow after placement
 [[inserted]]
