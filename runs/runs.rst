@@ -4,10 +4,10 @@ Runs
 Each run that decided something has a record beside this table. Times are
 at the slow corner with the functional SDC and ideal clocks. Hold is at the
 fast corner, before any hold repair. Overflow is the global router's total
-on the placed block. Runs 04, 06, 07, 08 and 10 are routed runs, timed by
-sign-off with extracted parasitics and built clock trees after hold repair.
-Their DRC counts are zero, zero, 22 (Metal3 spacing beside the tiles' pins),
-zero and zero (run 10).
+on the placed block. Runs 04, 06, 07, 08, 10 and 11 are routed runs, timed
+by sign-off with extracted parasitics and built clock trees after hold
+repair. Their DRC counts are zero, zero, 22 (Metal3 spacing beside the
+tiles' pins), zero, zero and zero (run 11).
 
 .. list-table::
    :header-rows: 1
@@ -101,6 +101,14 @@ zero and zero (run 10).
      - +0.054
      - 0
      - 582,440
+   * - `11 <11_top_antenna.rst>`_
+     - serrana_htf
+     - ECO, GDS, full sign-off
+     - +0.067
+     - 0.0
+     - +0.050
+     - 0
+     - 584,044
 
 The back-end stages of the tile have their own records: clock tree
 (`tile-backend-1 <tile-backend-1.rst>`_), routing and GDS

@@ -16,14 +16,17 @@ notes for the chip's top level are in
 
 Both levels are signed off by the command. The tile: `signoff run
 signoff/htf_tile.toml` on its ECO database gives SIGNOFF PASS (run 06).
-The top: `signoff run signoff/serrana_htf.toml --record` on run 10's ECO
-database gives `SIGNOFF PASS serrana_htf: 30 passed`, with setup +0.032 ns
-and hold +0.054 ns ([runs/10_top_signoff.rst](runs/10_top_signoff.rst)).
-The project's own checks on run 10's layout pass (flat timing, scan shift,
-floorplan targets, four-state reset) except one: the stricter antenna
-deck marks one cell inside `u_tile_2` at a ratio of 225 (below), which
-stays open in `signoff/pending`. The status of each target is in the table
-and in [runs/](runs/).
+The top: `signoff run signoff/serrana_htf.toml --record` on run 11's ECO
+database gives `SIGNOFF PASS serrana_htf: 30 passed`, with setup +0.067 ns
+and hold +0.050 ns ([runs/11_top_antenna.rst](runs/11_top_antenna.rst)).
+The project's own checks on run 11's layout pass (flat timing, scan shift,
+floorplan targets, four-state reset and the stricter antenna deck), and
+`signoff/pending` is empty. `make signoff`, run in a fresh clone of
+commit b115ae8 with an empty build folder, rebuilt both levels from the
+RTL to their hand-off views (the tile's ECO database equal to this
+build's, bit for bit), and ended with SIGNOFF PASS at both levels and
+every own check passing. The status of each target is in the table and
+in [runs/](runs/).
 
 ## Targets and results
 
@@ -36,32 +39,32 @@ of the freeze commit below.
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run 06, 699af5c |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | run 10, 995124f |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | run 11, b115ae8 |
 | clk_core setup, tile | 7.5 ns, WNS >= 0 | +0.026 ns | run 06 |
 | hold, tile | >= 0 at the fast corner | +0.051 ns | run 06 |
 | recovery, tile | >= 0 | met (edge reset register) | run 06 |
 | tile DRC, LVS, antennas, routing | kit rules, no waiver | pass | run 06 |
 | static IR drop, tile | 1% per rail, fed at its TopVia2 cuts | 0.059% | run 06 |
-| clk_core setup, top | 7.5 ns, WNS >= 0 | +0.032 ns (run 08: -0.040 ns) | run 10, 995124f |
-| hold, top | >= 0 at the fast corner | +0.054 ns | run 10 |
-| top DRC | kit rules, no waiver | pass | run 10 |
-| top LVS | clean | pass | run 10 |
-| electrical, top | Liberty and SDC limits, fanout 8 | pass (run 08: one slew miss, 2.58 of 2.507 ns) | run 10 |
-| crossings, top | every crossing listed | pass | run 10 |
-| gate-level simulation, top | every run, from three random starts and all ones | pass (run 08: `core_reset` seed 7 tripped the tile's reset assertion on unreset state; the bench now holds assertions off until the power-up reset) | run 10 |
+| clk_core setup, top | 7.5 ns, WNS >= 0 | +0.067 ns (run 10: +0.032 ns) | run 11, b115ae8 |
+| hold, top | >= 0 at the fast corner | +0.050 ns | run 11 |
+| top DRC | kit rules, no waiver | pass | run 11 |
+| top LVS | clean | pass | run 11 |
+| electrical, top | Liberty and SDC limits, fanout 8 | pass (run 08: one slew miss, 2.58 of 2.507 ns) | run 11 |
+| crossings, top | every crossing listed | pass | run 11 |
+| gate-level simulation, top | every run, from three random starts and all ones | pass (run 08: `core_reset` seed 7 tripped the tile's reset assertion on unreset state; the bench now holds assertions off until the power-up reset) | run 11 |
 | flat timing (own check) | slack >= 0, skew across tile pins 0.5 ns | setup +0.024 ns, hold +0.047 ns; skew across tile pins up to 0.341 ns (run 08: 0.838 ns) | run 10 |
 | scan shift (own check) | every chain | tile 2 of 2 and top 16 of 16 on the ECO databases, ideal clocks | run 10 |
 | four-state reset (own check) | no control output unknown after reset | pass at both levels | synthesized netlists |
-| static IR drop, top | 1% per rail, fed at the chip's landings every 302.4 um | pass | runs 07, 08, 10 |
-| antennas, stricter deck (own check) | ratio 200, up to 220 standing | tile-input gate of one cell in `u_tile_2` at 225 | run 10, open |
-| power, workload | | tile 10.65 mW, top 109.05 mW | runs 06, 10 |
-| global route overflow, top | 0 | 0 | runs 05, 07, 08, 10 |
+| static IR drop, top | 1% per rail, fed at the chip's landings every 302.4 um | pass | runs 07, 08, 10, 11 |
+| antennas, stricter deck (own check) | ratio 200, up to 220 standing | no gate marked at either level (run 10: one cell in `u_tile_2` at 225) | run 11 |
+| power, workload | | tile 10.65 mW, top 109.08 mW | runs 06, 11 |
+| global route overflow, top | 0 | 0 | runs 05, 07, 08, 10, 11 |
 | clock skew, top registers | ports within 500 ps of the mean | clocks check passes; port registers within 0.187 ns of the mean in flat timing | run 10 |
 | coverage | 90% of lines and branches | tile 100% and 98.5%, top 99.3% and 97.0% | RTL freeze |
 | throughput | one slice of 32 hits every 16 cycles | 16 cycles (`bench_slice_cycles`) | bench, workload |
 | latency, first read to first packet word | 40 cycles | 37 cycles (`bench_latency_cycles`) | bench, workload |
 | tile size | 16,500 cells (planned), TILE_COLUMNS 24 to 40 | 22,027 cells at TILE_COLUMNS = 24, 357,974 um2 placed and routed | run 06 |
-| top's own logic | 15,000 cells (planned) | 18,757 cells synthesized, 4,443 flops; cell area 582,440 um2 as sign-off reports it | run 10 |
+| top's own logic | 15,000 cells (planned) | 18,757 cells synthesized, 4,443 flops; cell area 584,044 um2 as sign-off reports it | run 11 |
 | tile utilisation | 58% | outline from 58% of the synthesized area, 641.76 x 920 um | run 06 |
 | centre utilisation | 46% | centre 1,936 um wide from 46%; die 5,928 x 940 um (6.3:1) | run 07 |
 | channels | at most 30 um, no top cells | 20.16 um; no top cell in a channel (run 08: 451) | run 10 |
@@ -75,37 +78,26 @@ outline that 58% in the tiles and 46% in the centre region give is:
 | level | cell area | outline |
 |---|---|---|
 | tile | 357,974 um2 placed and routed, run 06 (292,361 um2 synthesized) | 641.76 x 920 um, 0.590 mm2 |
-| top | 582,440 um2 as sign-off reports the cell area (run 10) (434,277 um2 synthesized with scan flops, without the SRAMs) | 5,928 x 940 um, 5.572 mm2 |
+| top | 584,044 um2 as sign-off reports the cell area (run 11) (434,277 um2 synthesized with scan flops, without the SRAMs) | 5,928 x 940 um, 5.572 mm2 |
 
 Open items:
 
-* The stricter antenna deck (`checks/antenna/run.sh`, an own check, since
-  sign-off does not see these antennas) marks one cell inside `u_tile_2`
-  on run 10's top stream: the select of a mux on the tile's `test_mode`
-  pin, at a ratio of 225 from Metal3 up against 200 and the 220 that may
-  stand. The tile alone passes the same deck (no gate marked). At the top,
-  the `test_mode` net reaches that pin along 436 um of Metal3 from the
-  centre, while the tile's diode on the pin joins the net only through
-  Metal4 and the top's diode sits at the port. The fix is at the top: a
-  diode beside each tile input's net at the pin end, as the top already
-  has for the gates that tile outputs drive, which needs a new top run.
-  The row stays in `signoff/pending`.
-* `make signoff` was run on the existing build folder, where every stage
-  was current, not from a clean checkout (a clean rebuild of both levels
-  takes several hours and has not been run). It ended with
-  `SIGNOFF PASS htf_tile: 28 passed`, `SIGNOFF PASS serrana_htf: 31
-  passed`, and every own check passing but the antenna check above.
-* A trial of that fix, with a diode beside each input pin of `u_tile_2`
-  and `u_tile_3`, ran outside the repository to its ECO (setup +0.067 ns,
-  hold +0.047 ns, no router marker, flow figures only). The antenna check
-  on its stream marks no gate. It has not been through sign-off and has
-  not landed.
-* Mutant survivors, thought equivalent but not proved: in the tile, held
-  candidates written on a take, and three registers (`clear_in`, `copy`,
-  `clear`) without reset, which load from registers still in reset at the
-  first edge; at the top, the reset bypass in `test_mode`, which no
-  functional run reaches, and a window constant of the hit router whose
-  change only routes a hit to a tile that then drops its votes.
+* Mutant survivors. The test-mode runs of both benches (`+test=test_mode`)
+  now catch the tile's `copy` without reset and the top's inverted tile
+  reset in test mode. Three survivors were compared with their originals
+  by a sequential equivalence proof of the RTL (ABC's `pdr` on a miter,
+  from all-zero state with every input, reset and clock edge free, clock
+  gates modelled as latches). It found no difference for the tile's
+  `clear_in` and `clear` without reset, and for the hit router's window
+  constant (`target_highest` of tile 0 compared with -1 or with 0, whose
+  top bit is always 0). Those proofs ran in a scratch session whose
+  scripts are not kept in the repository, and `signoff` still lists these
+  as survivors. One survivor is open: the tile's held candidate written
+  again outside a take differs only while `scan_en` is high during a peak
+  search, which no functional run drives. Its proof with `scan_en` low did
+  not finish (900 s).
+* The routing log's antenna count puts the cells at the tiles' input pins
+  in with those at the gates that tiles drive (run 11: 262 of the 803).
 
 ## Building and testing
 
