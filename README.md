@@ -25,8 +25,11 @@ floorplan targets, four-state reset and the stricter antenna deck), and
 commit b115ae8 with an empty build folder, rebuilt both levels from the
 RTL to their hand-off views (the tile's ECO database equal to this
 build's, bit for bit), and ended with SIGNOFF PASS at both levels and
-every own check passing. The status of each target is in the table and
-in [runs/](runs/).
+every own check passing. With the test-mode bench runs added (commit
+eb7e790), `make signoff` on the same layout gave `SIGNOFF PASS htf_tile:
+28 passed` and `SIGNOFF PASS serrana_htf: 31 passed`, and every own check
+passed again. The status of each target is in the table and in
+[runs/](runs/).
 
 ## Targets and results
 
@@ -52,22 +55,22 @@ of the freeze commit below.
 | electrical, top | Liberty and SDC limits, fanout 8 | pass (run 08: one slew miss, 2.58 of 2.507 ns) | run 11 |
 | crossings, top | every crossing listed | pass | run 11 |
 | gate-level simulation, top | every run, from three random starts and all ones | pass (run 08: `core_reset` seed 7 tripped the tile's reset assertion on unreset state; the bench now holds assertions off until the power-up reset) | run 11 |
-| flat timing (own check) | slack >= 0, skew across tile pins 0.5 ns | setup +0.024 ns, hold +0.047 ns; skew across tile pins up to 0.341 ns (run 08: 0.838 ns) | run 10 |
-| scan shift (own check) | every chain | tile 2 of 2 and top 16 of 16 on the ECO databases, ideal clocks | run 10 |
+| flat timing (own check) | slack >= 0, skew across tile pins 0.5 ns | setup +0.019 ns, hold +0.044 ns; skew across tile pins up to 0.335 ns (run 08: 0.838 ns) | run 11 |
+| scan shift (own check) | every chain | tile 2 of 2 and top 16 of 16 on the ECO databases, ideal clocks | run 11 |
 | four-state reset (own check) | no control output unknown after reset | pass at both levels | synthesized netlists |
 | static IR drop, top | 1% per rail, fed at the chip's landings every 302.4 um | pass | runs 07, 08, 10, 11 |
 | antennas, stricter deck (own check) | ratio 200, up to 220 standing | no gate marked at either level (run 10: one cell in `u_tile_2` at 225) | run 11 |
 | power, workload | | tile 10.65 mW, top 109.08 mW | runs 06, 11 |
 | global route overflow, top | 0 | 0 | runs 05, 07, 08, 10, 11 |
-| clock skew, top registers | ports within 500 ps of the mean | clocks check passes; port registers within 0.187 ns of the mean in flat timing | run 10 |
-| coverage | 90% of lines and branches | tile 100% and 98.5%, top 99.3% and 97.0% | RTL freeze |
+| clock skew, top registers | ports within 500 ps of the mean | clocks check passes; port registers within 0.221 ns of the mean in flat timing | run 11 |
+| coverage | 90% of lines and branches | tile 100% and 100%, top 99.3% and 98.3% (at the freeze: tile branches 98.5%, top 97.0%) | RTL freeze, bench of eb7e790 |
 | throughput | one slice of 32 hits every 16 cycles | 16 cycles (`bench_slice_cycles`) | bench, workload |
 | latency, first read to first packet word | 40 cycles | 37 cycles (`bench_latency_cycles`) | bench, workload |
 | tile size | 16,500 cells (planned), TILE_COLUMNS 24 to 40 | 22,027 cells at TILE_COLUMNS = 24, 357,974 um2 placed and routed | run 06 |
 | top's own logic | 15,000 cells (planned) | 18,757 cells synthesized, 4,443 flops; cell area 584,044 um2 as sign-off reports it | run 11 |
 | tile utilisation | 58% | outline from 58% of the synthesized area, 641.76 x 920 um | run 06 |
 | centre utilisation | 46% | centre 1,936 um wide from 46%; die 5,928 x 940 um (6.3:1) | run 07 |
-| channels | at most 30 um, no top cells | 20.16 um; no top cell in a channel (run 08: 451) | run 10 |
+| channels | at most 30 um, no top cells | 20.16 um; no top cell in a channel (run 08: 451) | run 11 |
 
 ## RTL freeze
 
