@@ -28,8 +28,10 @@ build's, bit for bit), and ended with SIGNOFF PASS at both levels and
 every own check passing. With the test-mode bench runs added (commit
 eb7e790), `make signoff` on the same layout gave `SIGNOFF PASS htf_tile:
 28 passed` and `SIGNOFF PASS serrana_htf: 31 passed`, and every own check
-passed again. The status of each target is in the table and in
-[runs/](runs/).
+passed again. `signoff run --release`, whose bars count only each
+design's own bench, passed on that commit as well (`SIGNOFF PASS
+htf_tile: 28 passed`, `SIGNOFF PASS serrana_htf: 31 passed`). The status
+of each target is in the table and in [runs/](runs/).
 
 ## Targets and results
 
