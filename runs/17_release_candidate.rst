@@ -74,20 +74,25 @@ its 2%, so it fails until the record is renewed. Everything else of the
 tile passed: setup +0.221 ns, hold +0.052 ns, IR drop 0.079% on VDD,
 mutants 100% and 85% of the control ones, coverage 100% and 100%.
 
-The top's ``electrical`` check fails on fanout. Three buffers drive more
+The top's ``electrical`` check fails on fanout. Two buffers drive more
 than the library's limit of 8: ``wire13822`` (56 loads) and ``wire13757``
-(31), long-wire buffers of ``repair_design``, and ``fanout14041`` (9, on
-``g_link[0].u_link_rx.word[26]``), which first shows after the repair on
-the global routes. The stage reports list the first two from the repair
-at placement on, after ``repair_design`` and then the timing repair ran
-there, so the timing repair's buffer removal most likely merged their
-fanout trees. The flow runs no electrical repair after that stage.
-Commit 5447266 runs ``repair_design`` again after the timing repair at
-placement. Its repair stage alone, run again on run 17's ``global.odb``,
-found 2 fanout violations in the second electrical repair and fixed them:
-its report lists no fanout violation, and setup stays at +0.284 ns. The
-stages after it were not run with the change, and the third buffer, from
-the repair on the global routes, is still open.
+(31), long-wire buffers of ``repair_design``. The stage reports list both
+from the repair at placement on, after ``repair_design`` and then the
+timing repair ran there, so the timing repair's buffer removal most
+likely merged their fanout trees. The flow runs no electrical repair after
+that stage. Commit 5447266 runs ``repair_design`` again after the timing
+repair at placement. Its repair stage alone, run again on run 17's
+``global.odb``, found 2 fanout violations in the second electrical repair
+and fixed them: its report lists no fanout violation, and setup stays at
++0.284 ns. The stages after it were not run with the change.
+
+The flow's own stage report after the global route lists a third buffer,
+``fanout14041``, with 9 loads on ``net14037``. Read from run 17's ECO
+database, that net has 8 gates and the diode ``ANTENNA_5`` that the
+antenna repair on the global routes added. Sign-off's electrical check
+does not list it: its note says that antenna diodes count as capacitance
+and not as fanout, while OpenROAD's ``report_check_types`` in the flow
+counts the diode as a load. It is no sign-off violation.
 
 How far the fit is off on the worst paths
 -----------------------------------------

@@ -57,12 +57,13 @@ Sign-off of run 17 ended `SIGNOFF FAIL htf_tile: 28 passed; failed: record`
 and `SIGNOFF FAIL serrana_htf: 28 passed; failed: electrical, levels,
 record`. What keeps it from release:
 
-* The top's sign-off fails on fanout: three buffers drive 56, 31 and 9
-  loads against the library's limit of 8. The first two come from the
-  placement repair, where the timing repair runs after the electrical one.
-  Commit 5447266 runs the electrical repair again after it, which cleared
-  both in a rerun of that stage alone (setup unchanged at +0.284 ns); the
-  third comes from the repair on the global routes and is still open.
+* The top's sign-off fails on fanout: two buffers drive 56 and 31 loads
+  against the library's limit of 8. Both come from the placement repair,
+  where the timing repair runs after the electrical one. Commit 5447266
+  runs the electrical repair again after it, which cleared both in a rerun
+  of that stage alone (setup unchanged at +0.284 ns). The flow's own
+  report lists a third buffer with 9 loads, but one of them is an antenna
+  diode, which sign-off counts as capacitance and not as fanout.
 * Sign-off's record check compares the main figures with
   `runs/signoff.csv`, which holds release 1.0's, so it fails at both
   levels until a passing run renews it with `--record`.
@@ -168,10 +169,14 @@ outline that 58% in the tiles and 46% in the centre region give is:
   1,200 s. At a release the tile's own bench catches 28 of 30 of all
   mutants and 14 of 20 control mutants, which is exactly the bar of 70%.
 * Release 1.1 is not signed off (run 17). The top fails sign-off's fanout
-  limit on three buffers, and the record check fails until
+  limit on two buffers, and the record check fails until
   `runs/signoff.csv` is renewed from a passing run. Commit 5447266 runs the
   electrical repair again after the timing repair at placement, which
-  should clear two of the three. It has not been through a full build.
+  cleared both when that stage alone was rerun. It has not been through a
+  full build.
+* The flow's stage reports count antenna diodes as loads in their fanout
+  list (OpenROAD's `report_check_types`), and sign-off does not, so a
+  net of 8 gates and a diode shows in the flow's report only.
 * The estimates still read the longest nets light. On the worst paths of
   run 17 the global-route estimate carries 0.72 to 0.91 of the extracted
   capacitance of nets over 150 um, and both levels lose about 0.09 ns
