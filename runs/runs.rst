@@ -8,8 +8,8 @@ on the placed block. Runs 04, 06, 07, 08, 10, 11 and 12 are routed runs, timed
 by sign-off with extracted parasitics and built clock trees after hold
 repair. Their DRC counts are zero, zero, 22 (Metal3 spacing beside the
 tiles' pins), zero, zero, zero and zero (runs 11 and 12). Run 12 rebuilt run 11's layout
-from a clean checkout, and its figures are the top's. Runs 13 to 17 give
-the setup after the ECO, or routed where no ECO ran; runs 14 and 17 are
+from a clean checkout, and its figures are the top's. Runs 13 to 18 give
+the setup after the ECO, or routed where no ECO ran; runs 14, 17 and 18 are
 timed by sign-off, run 15 by the flow.
 
 .. list-table::
@@ -147,6 +147,14 @@ timed by sign-off, run 15 by the flow.
    * - `17 <17_release_candidate.rst>`_
      - both
      - release 1.1 candidate, clean checkout to full sign-off
+     - +0.221 (tile)
+     - 0.0
+     - +0.052
+     - 0
+     - 363,528 (tile)
+   * - `18 <18_release.rst>`_
+     - both
+     - release 1.1 run, clean checkout to sign-off (tile signed off; top sign-off not finished)
      - +0.221 (tile)
      - 0.0
      - +0.052

@@ -55,20 +55,33 @@ figures against release 1.0:
 
 Sign-off of run 17 ended `SIGNOFF FAIL htf_tile: 28 passed; failed: record`
 and `SIGNOFF FAIL serrana_htf: 28 passed; failed: electrical, levels,
-record`. What keeps it from release:
+record`. The top's electrical failure was two buffers over the fanout
+limit (56 and 31 loads) from the placement repair; commit 5447266 runs the
+electrical repair again after the timing repair there. The flow's own
+report listed a third buffer with 9 loads, one of them an antenna diode,
+which sign-off counts as capacitance and not as fanout.
 
-* The top's sign-off fails on fanout: two buffers drive 56 and 31 loads
-  against the library's limit of 8. Both come from the placement repair,
-  where the timing repair runs after the electrical one. Commit 5447266
-  runs the electrical repair again after it, which cleared both in a rerun
-  of that stage alone (setup unchanged at +0.284 ns). The flow's own
-  report lists a third buffer with 9 loads, but one of them is an antenna
-  diode, which sign-off counts as capacitance and not as fanout.
-* Sign-off's record check compares the main figures with
-  `runs/signoff.csv`, which holds release 1.0's, so it fails at both
-  levels until a passing run renews it with `--record`.
-* No clean build of release 1.1 has passed sign-off yet, so the integration notes
-  still describe release 1.0's views.
+Run 18 built commit 086f593 from a clean clone in the same way
+([runs/18_release.rst](runs/18_release.rst)), with sign-off run once with
+`--record` and once with `--release` at each level:
+
+* Tile: `SIGNOFF PASS htf_tile: 29 passed` with `--release`, after the
+  `--record` run (also `SIGNOFF PASS`) renewed the tile's rows of
+  `runs/signoff.csv`. Its figures equal run 17's above.
+* Top: setup +0.206 ns and hold +0.050 ns by the flow after the ECO
+  (repaired global route +0.234, routed +0.143 ns); the placement repair
+  found and fixed both fanout violations. Its sign-off runs had not
+  finished when this was written, so the top has no verdict yet and its
+  rows of `runs/signoff.csv` are still release 1.0's.
+* Flat timing: setup +0.206 ns, hold +0.040 ns. The check fails on one
+  line: the launch/capture skew across `u_tile_0`'s inputs is 0.525 ns
+  against its 0.5 ns (0.530 ns in run 17, where it went unlisted).
+* Every other own check passed (hand-off read-back and its bad-input
+  cases, targets, four-state reset, scan shift, stricter antenna deck).
+
+Release 1.1 is therefore not signed off: the top's release sign-off and
+the flat skew remain. The integration notes still describe release 1.0's
+views; run 18's clock arrivals and port slack are in its record.
 
 ## Release 1.0
 
@@ -168,12 +181,17 @@ outline that 58% in the tiles and 46% in the centre region give is:
   run drives, and its proof with `scan_en` held low did not finish in
   1,200 s. At a release the tile's own bench catches 28 of 30 of all
   mutants and 14 of 20 control mutants, which is exactly the bar of 70%.
-* Release 1.1 is not signed off (run 17). The top fails sign-off's fanout
-  limit on two buffers, and the record check fails until
-  `runs/signoff.csv` is renewed from a passing run. Commit 5447266 runs the
-  electrical repair again after the timing repair at placement, which
-  cleared both when that stage alone was rerun. It has not been through a
-  full build.
+* Release 1.1 is not signed off. In run 18 the tile passed sign-off with
+  `--release`; the top's sign-off had not finished, and flat timing fails
+  its 0.5 ns launch/capture skew across `u_tile_0`'s inputs (0.525 ns, from
+  the top's configuration registers at 2.002 ns to the tile's at up to
+  2.527 ns, slow corner). The top's tree would have to reach the outer
+  tiles earlier, or its launching registers later; not tried.
+* CI takes about 35 minutes, over its 20-minute aim. Most of it is the
+  tile's function checks, where one single-threaded step of sign-off's
+  mutant check (reading the tile's proof netlist into ABC) took 14.5
+  minutes in a timed local run. Running the parts side by side was
+  written but not tested, so it did not land.
 * The flow's stage reports count antenna diodes as loads in their fanout
   list (OpenROAD's `report_check_types`), and sign-off does not, so a
   net of 8 gates and a diode shows in the flow's report only.
