@@ -179,11 +179,13 @@ proc mean_arrivals {} {
   return [list [expr {[tcl::mathop::+ {*}$top] / [llength $top]}] [expr {[tcl::mathop::+ {*}$tiles] / [llength $tiles]}]]
 }
 
+# The estimate is balanced to leave the tiles' registers tile_clock_lead
+# ahead of the top's (flow/serrana_htf/setup.tcl says why).
 set stages 0
 while 1 {
   lassign [mean_arrivals] top_mean tile_mean
   utl::info FLW 62 [format "top registers %.3f ns, tile registers %.3f ns, %d delay stages" $top_mean $tile_mean $stages]
-  set difference [expr {$tile_mean - $top_mean}]
+  set difference [expr {$tile_mean - $top_mean + $tile_clock_lead}]
   if {abs($difference) < 0.06 || $stages >= 12} break
 
   # one buf_8 in front of every load of the early side

@@ -43,6 +43,19 @@ set setup_margin 0.3
 # placement
 set place_density 0.60
 
+# The clock estimate that balances the tiles against the top's registers on
+# paths to and from them (flow/serrana_htf/clock.tcl) reads the tiles about
+# 0.2 ns early. In flat timing of the routed top of run 18, the tiles'
+# registers on those paths came out at a mean of 2.24 to 2.46 ns and the
+# top's at 2.07 to 2.21 ns, where the estimate had 2.221 and 2.232 ns: the
+# wires to the far tiles end in 0.31 to 0.37 ns of slew (0.15 ns at the
+# near tiles), which slows the tiles' own trees, and the top's tree routed
+# faster than its estimate. Launch to capture skew across u_tile_0's inputs
+# reached 0.525 ns. The estimate is balanced to leave the tiles this much
+# ahead, which puts two more delay stages on the top's side and, on run 18's
+# arrivals, the skew across every tile's pins within 0.35 ns.
+set tile_clock_lead 0.2
+
 # The wires to the far tiles run up to 1.4 mm from the centre's edge, and
 # extraction at the slow corner reads them 12% heavier than placement
 # estimates, which left a flop driving 378 fF against its 300 fF limit.
