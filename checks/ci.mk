@@ -2,14 +2,23 @@
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci ci-function ci-model ci-early ci-targets
+.PHONY: ci ci-function ci-function-tile ci-function-top ci-model ci-early ci-targets
 
-ci: ci-function ci-model ci-early ci-targets
+# The four groups run side by side, each with its own output folder. Run one
+# after another they took 34.5 min on a clean clone; most of the tile's part
+# is one single-threaded step of the mutant check, which the other groups
+# now run beside.
+ci:
+	$(MAKE) --no-print-directory --output-sync=target -j 4 ci-function-tile ci-function-top ci-model ci-targets
 
 # Lock, design rules, bench, mutants and coverage at both levels; the tile is tested
 # where it stands, through the top's bench
-ci-function:
+ci-function: ci-function-tile ci-function-top
+
+ci-function-tile:
 	signoff run signoff/htf_tile.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/ci/htf_tile
+
+ci-function-top:
 	signoff run signoff/serrana_htf.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/ci/serrana_htf
 
 # Model unit tests and the crossbar routing sweep at 24, 32 and 40 columns
@@ -29,8 +38,9 @@ ci-early:
 	signoff run signoff/serrana_htf.toml --early build/serrana_htf/synth.v -j $(SIGNOFF_JOBS) --out build/ci/serrana_htf.early
 
 # Floorplan and scan targets of the placed tile, and the bad-input cases
-# that must make that check and the antenna check fail
-ci-targets: tile-place
+# that must make that check and the antenna check fail. It follows ci-early,
+# whose make builds the placed tile, so that two makes never build it at once.
+ci-targets: ci-early
 	checks/targets.sh htf_tile
 	tests/cases/tile_pin_east.sh
 	tests/cases/antenna_long_wire.sh
