@@ -88,12 +88,24 @@ and the release run's record check then passed 16 of 16 items.
 Top sign-off
 ------------
 
-The top's ``--record`` run started after the flow and the own checks, and
-its ``--release`` run beside it. Neither had finished when this record was
-written, so the top has no sign-off verdict from this run, and
-``runs/signoff.csv`` holds release 1.0's figures for the top. The flow's
-own figure after the ECO is +0.206 ns setup and +0.050 ns hold (in run 17
-the flow's +0.251 ns was sign-off's figure to the picosecond).
+The top's two sign-off runs were stopped unfinished with the session that
+started them, and were run again to the end on the same build folder
+(``signoff run ... --record`` with eight jobs, then ``--release`` with
+seven, beside the flow of run 19):
+
+::
+
+   SIGNOFF PASS serrana_htf: 30 passed; not applicable: frozen, rebuilt, faults, record   (--record)
+   SIGNOFF PASS serrana_htf: 31 passed; not applicable: frozen, rebuilt, faults           (--release)
+
+Figures of the release run: setup +0.206 ns, hold +0.051 ns (the flow's
+own figures after the ECO were +0.206 and +0.050 ns), power 110.81 mW on
+the workload (release 1.0: 109.08 mW, +1.6%), cell area 587,704 um2 (1.0:
+584,044 um2, +0.6%), port skew 0.090 ns, coverage 99.3% of lines and
+98.3% of branches, mutants 100% of all and 95% of the control ones, DRC
+0, outline goal met (5,572,320 um2). The ``--record`` run renewed the
+top's rows of ``runs/signoff.csv``, and the ``--release`` run's record
+check then passed.
 
 Own checks
 ----------
