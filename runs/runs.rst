@@ -154,12 +154,12 @@ timed by sign-off, run 15 by the flow.
      - 363,528 (tile)
    * - `18 <18_release.rst>`_
      - both
-     - release 1.1 run, clean checkout to sign-off (tile signed off; top sign-off not finished)
-     - +0.221 (tile)
+     - release 1.1 candidate, clean checkout to sign-off: SIGNOFF PASS at both levels with --release; flat timing fails its tile-pin skew (0.525 ns)
+     - +0.221 (tile), +0.206 (top)
      - 0.0
-     - +0.052
+     - +0.052 (tile), +0.051 (top)
      - 0
-     - 363,528 (tile)
+     - 363,528 (tile), 587,704 (top)
 
 The back-end stages of the tile have their own records: clock tree
 (`tile-backend-1 <tile-backend-1.rst>`_), routing and GDS
