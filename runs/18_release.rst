@@ -152,4 +152,17 @@ clk_link   setup  +3.664       +5.848
 clk_link   hold   +0.082       +0.202
 =========  =====  ===========  ==========
 
+Crosstalk bound
+---------------
+
+``make crosstalk`` on run 18's build (every coupling capacitor counted
+once and twice, slow corner; ``runs/18/crosstalk_summary.txt``): setup WNS
+at factor 1 and 2 is +0.221 and -0.918 ns for the tile (as in run 17, the
+same layout) and +0.206 and -1.425 ns flat (run 17: -1.333 ns), with 2,726
+violating endpoints flat at factor 2, most of them in the peak merger and
+the link receivers. The 0.15 ns margin does not cover the bound. The 372
+switching wires between the centre and the end tiles lose 0.185 ns on
+average and keep at least +0.560 ns at factor 2 (``peak_strobe[5]``, which
+loses 0.848 ns). The bad-input case (a SPEF without coupling) was caught.
+
 Layout of the top after the ECO: ``runs/18/serrana_htf_eco.png``.
