@@ -158,13 +158,13 @@ Each clock has its own tree inside the block, from its pin to every
 register, the tiles' included. The chip balances its own tree against the
 insertion delays below, which are the clock arrivals at the registers'
 clock pins with the pin driven by a ``sg13g2_buf_4``, in the functional
-mode of run 18 (commit 086f593, release 1.1 candidate). The range and mean
+mode of release 1.1 (run 19, commit 8f77055). The range and mean
 over every register come from flat timing with each tile through its own
 netlist (``make flat-timing``). The last column is the mean over the port
 registers, the block's own registers on paths from and to its ports (47 on
 ``clk_core``, 1,056 on ``clk_link``), as sign-off measures it.
 
-.. list-table:: Clock insertion delay (ns), run 18
+.. list-table:: Clock insertion delay (ns), release 1.1 (run 19)
    :header-rows: 1
 
    * - Clock
@@ -177,31 +177,31 @@ registers, the block's own registers on paths from and to its ports (47 on
    * - ``clk_core``
      - slow
      - 16,631
-     - 1.986
-     - 2.267
-     - 2.527
-     - 2.163
+     - 1.992
+     - 2.322
+     - 2.578
+     - 2.354
    * - ``clk_core``
      - fast
      - 16,631
-     - 0.841
-     - 1.000
-     - 1.136
-     - 0.945
+     - 0.863
+     - 1.023
+     - 1.156
+     - 1.028
    * - ``clk_link``
      - slow
      - 1,094
      - 1.009
-     - 1.100
+     - 1.101
      - 1.158
-     - 1.100
+     - 1.101
    * - ``clk_link``
      - fast
      - 1,094
      - 0.435
-     - 0.461
+     - 0.462
      - 0.484
-     - 0.468
+     - 0.469
 
 Release 1.0 had ``clk_core`` at 1.837 to 2.377 ns (mean 2.142, 2.094 at
 the port registers) and ``clk_link`` at 0.989 to 1.112 ns at the slow
@@ -252,11 +252,12 @@ to be driven by a ``sg13g2_buf_4`` and every output to see 10 fF.
 
 Within these budgets the block leaves the following slack at its ports,
 the worst path from the inputs and to the outputs of each clock, timed on
-the top's hand-off views of run 18 in the functional mode with
-``scan_en`` and ``test_mode`` at 0 (``runs/port_slack.tcl``): setup at the
-slow corner, hold at the fast corner, both with the SDC's uncertainty.
+the top's hand-off views of release 1.1 (run 19) in the functional mode
+with ``scan_en`` and ``test_mode`` at 0 (``runs/port_slack.tcl``): setup
+at the slow corner, hold at the fast corner, both with the SDC's
+uncertainty.
 
-.. list-table:: Slack at the ports (ns), run 18
+.. list-table:: Slack at the ports (ns), release 1.1 (run 19)
    :header-rows: 1
 
    * - Clock
@@ -265,16 +266,16 @@ slow corner, hold at the fast corner, both with the SDC's uncertainty.
      - To the outputs
    * - ``clk_core``
      - setup
-     - +0.603
-     - +2.141
+     - +0.569
+     - +2.312
    * - ``clk_core``
      - hold
-     - +0.126
-     - +0.174
+     - +0.116
+     - +0.175
    * - ``clk_link``
      - setup
-     - +3.664
-     - +5.848
+     - +3.694
+     - +5.852
    * - ``clk_link``
      - hold
      - +0.082
@@ -326,10 +327,10 @@ the chip's own wire on each of these nets.
 Views
 -----
 
-The views of release 1.1's candidate, run 18, were built from a clean
-checkout of commit 086f593 by ``make tile-gds`` and ``make handoff``, and
-both levels passed ``signoff run --release`` on them; their hashes are in
-each level's ``SHA256SUMS``. Release 1.0 is commit bb5176d, whose views
+Release 1.1 is commit 8f77055. Its views were built from a clean
+checkout of that commit by ``make tile-gds`` and ``make handoff`` (run 19),
+and both levels passed ``signoff run --release`` on them; their hashes are
+in each level's ``SHA256SUMS``. Release 1.0 is commit bb5176d, whose views
 ``make signoff`` rebuilds in a clean checkout of that commit. Each view
 comes from the finished layout of each level. The Liberty views were
 written one corner a session, and the SDC of each mode holds plain values:
@@ -365,35 +366,35 @@ exceptions, with no file sourced.
      - hashes of the files above
      -
 
-.. list-table:: First 16 hex digits of the SHA-256 of run 18's views (full hashes in ``SHA256SUMS``)
+.. list-table:: First 16 hex digits of the SHA-256 of release 1.1's views (run 19; full hashes in ``SHA256SUMS``)
    :header-rows: 1
 
    * - File
      - ``serrana_htf``
      - ``htf_tile``
    * - ``B.gds``
-     - ``e72c61df0fd9f96b``
-     - ``1093359e23603994``
+     - ``c5cf576d2116204f``
+     - ``d0632a60d2032d06``
    * - ``B.lef``
      - ``39403911ad92cdb5``
      - ``de18538defcb81c2``
    * - ``B.v``
-     - ``4a794d4bfd3dabf0``
+     - ``31486514cc48c6a8``
      - ``d27b4cef85acb533``
    * - ``B_slow.lib``
-     - ``21ce979023d23128``
+     - ``1eac008d909b1522``
      - ``ee8f2f847b73843f``
    * - ``B_fast.lib``
-     - ``5e3fd1192e26492d``
+     - ``3c8bc254e2e8b3bb``
      - ``b099451c7d67ea29``
    * - ``B_func.sdc``
-     - ``cf2f9ddc07297de8``
+     - ``70f57fed05968ddd``
      - ``b8dc864cba31255b``
 
 The GDS and the SPEF carry their write time, so a rebuild gives other
-hashes for them. Run 19 rebuilt the tile from a clean clone of a later
-commit with the same tile flow, and its netlist, LEF and Liberty views
-came out equal to run 18's, and its SPEF equal apart from the date line.
+hashes for them. Run 19 rebuilt the tile with the same tile flow as run
+18, and its netlist, LEF and Liberty views came out equal to run 18's, and
+its SPEF equal apart from the date line.
 
 The top's netlist instantiates ``htf_tile`` and the SRAM
 ``RM_IHPSG13_2P_256x32_c2_bm_bist``, whose views are the tile's files and

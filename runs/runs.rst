@@ -160,6 +160,14 @@ timed by sign-off, run 15 by the flow.
      - +0.052 (tile), +0.051 (top)
      - 0
      - 363,528 (tile), 587,704 (top)
+   * - `19 <19_release.rst>`_
+     - both
+     - release 1.1: clean checkout of 8f77055 to sign-off, SIGNOFF PASS at both levels with --release, every own check passing
+     - +0.221 (tile), +0.199 (top)
+     - 0.0
+     - +0.052 (tile), +0.052 (top)
+     - 0
+     - 363,528 (tile), 587,780 (top)
 
 The back-end stages of the tile have their own records: clock tree
 (`tile-backend-1 <tile-backend-1.rst>`_), routing and GDS

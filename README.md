@@ -12,14 +12,15 @@ review table is [doc/design_review.rst](doc/design_review.rst) and the
 notes for the chip's top level are in
 [doc/integration.rst](doc/integration.rst).
 
-![Routed top level: six tiles, four SRAMs, Metal5 across the near tiles](runs/serrana_htf_routed.png)
+![Top level of release 1.1 after the ECO (run 19): six tiles, four SRAMs, Metal5 across the near tiles](runs/19/serrana_htf_eco.png)
 
-## Release 1.1, in progress
+## Release 1.1
 
-Release 1.1 is about setup margin: at least +0.15 ns at the slow corner at
-both levels and flat, with the flow's estimates brought into line with
-sign-off's slow corner. It is not signed off yet. Against release 1.0 the
-flow changes as follows:
+Release 1.1 is commit 8f77055. It is about setup margin: at least
++0.15 ns at the slow corner at both levels and flat, with the flow's
+estimates brought into line with sign-off's slow corner. Power, area and
+function stay as in release 1.0. Against release 1.0 the flow changes as
+follows:
 
 * Every stage estimates wires with per-layer resistance and capacitance
   and Steiner figures fitted to the kit's extraction of this design (run
@@ -30,58 +31,67 @@ flow changes as follows:
   the global routes of both levels, and the ECO sizes to 0.2 ns.
 * The tile's outputs are loaded with 0.3 pF, the Metal5 wires that the
   outer tiles drive to the centre.
+* The top's placement repair runs the electrical repair again after the
+  timing repair, for the buffers that went over the fanout limit in run 17.
+* The top's clock stage balances its estimate to leave the tiles'
+  registers 0.2 ns ahead of the top's registers on paths to and from the
+  tiles (`tile_clock_lead`), since run 18's flat timing put the tiles
+  about 0.2 ns later than the estimate and the skew across `u_tile_0`'s
+  inputs at 0.525 ns.
 * Each stage logs slow-corner setup with the scan enable held at 0 as in
   the functional mode; `flow/stage_table.sh build/BLOCK` lists them.
 * `make crosstalk` bounds crosstalk with the coupling counted twice
   ([runs/crosstalk.rst](runs/crosstalk.rst)).
 
-Run 17 built commit 8b5ff24 from a clean clone, with an empty build folder
-and the locked limits beside it, by `make signoff`
-([runs/17_release_candidate.rst](runs/17_release_candidate.rst)). Its
-figures against release 1.0:
+Run 19 built commit 8f77055 in a fresh clone with an empty build folder
+and the locked limits beside it ([runs/19_release.rst](runs/19_release.rst)):
+`make tile-gds` and `make handoff`, then the steps of `make signoff`
+(`checks/signoff.sh`), with sign-off run once with `--record` (which
+renewed `runs/signoff.csv`) and once with `--release` at each level, since
+`signoff` takes the two options only in runs of their own (`make
+signoff` itself, which runs sign-off once without either, was not run as
+one command):
 
-| figure | release 1.0 | run 17 |
+    SIGNOFF PASS htf_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS serrana_htf: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every own check passed: hand-off read-back with its two bad-input cases,
+floorplan and scan targets, four-state reset, scan shift, flat timing and
+the stricter antenna deck. The lock check passed at both levels, and
+`signoff/pending` is empty. Later commits change CI and the records only,
+so `make signoff` in a clone of 8f77055 rebuilds the release.
+
+| target of release 1.1 | limit | run 19 |
 |---|---|---|
-| tile setup, sign-off | +0.026 ns | +0.221 ns |
-| tile hold, sign-off | +0.051 ns | +0.052 ns |
-| tile: repaired global route, routed before the ECO, ECO | -0.918 (no repair), -0.161, +0.026 ns | +0.309, +0.220, +0.221 ns |
-| top: repaired global route, routed before the ECO, ECO | +0.061, -0.683, +0.067 ns | +0.218, +0.127, +0.251 ns |
-| tile power, workload | 10.65 mW | 10.90 mW (+2.3%) |
-| tile cell area | 357,974 um2 | 363,528 um2 (+1.6%) |
-| tile IR drop, VDD | 0.077% | 0.079% |
-| bench | 16 cycles a slice, latency 37 | 16 and 37 |
-| flat setup, each tile through its netlist | +0.019 ns | +0.221 ns (the factor 1 session of `make crosstalk`) |
-| crosstalk bound, coupling counted twice | not run | tile -0.918 ns, flat -1.333 ns; the 0.15 ns margin does not cover it, and the Metal5 crossings to the end tiles keep at least +1.180 ns |
+| sign-off, `--release` | SIGNOFF PASS at both levels | tile 29 checks, top 31 checks |
+| setup, tile sign-off | >= +0.15 ns, slow corner | +0.221 ns (1.0: +0.026) |
+| setup, top sign-off | >= +0.15 ns | +0.199 ns (1.0: +0.067) |
+| setup, flat timing (own check) | >= +0.15 ns | +0.199 ns (1.0: +0.019) |
+| hold, tile, top and flat | >= 0 at the fast corner, 50 ps uncertainty | +0.052, +0.052, +0.038 ns |
+| correlation, tile | repaired global route to routed within 0.15 ns; ECO moves at most 0.15 ns | +0.309 to +0.220 ns (0.089); ECO +0.001 ns |
+| correlation, top | the same | +0.234 to +0.150 ns (0.084); ECO +0.049 ns |
+| flat timing, skew across tile pins (own check) | at most 0.5 ns | 0.386 ns (`u_tile_0`'s inputs; 1.0: 0.335, run 18: 0.525) |
+| outline goals | `die_area_um2` | tile 590,419 um2, top 5,572,320 um2: met |
+| floorplan | 58% in the tiles, centre 46 +- 2%, channels at most 30 um | 0.58, 45.0%, 20.2 um (`checks/targets.sh`, all passed) |
+| static IR drop, per rail | 1% | tile 0.079% and 0.053%, top 0.142% and 0.242% (VDD, VSS) |
+| clock skew at the port registers | 300 ps (tile), 500 ps (top) | tile 0.142 ns, top 0.053 ns (`clk_core`) and 0.092 ns (`clk_link`) |
+| bench | 16 cycles a slice, latency at most 40 | 16 and 37 |
+| coverage | 90% of lines and branches | tile 100% and 100%, top 99.3% and 98.3% |
+| mutants | 85% of all, 70% of control | tile 93.3% and 70% (its own bench), top 100% and 95% |
+| power, workload | at most 3% above 1.0 | tile 10.90 mW (+2.3% on 10.65), top 110.83 mW (+1.6% on 109.08) |
+| cell area | stated | tile 363,528 um2 (+1.6%), top 587,780 um2 (+0.6%) |
+| crosstalk bound (own analysis) | a figure | tile -0.918 ns, flat -1.430 ns with every coupling counted twice; the 0.15 ns margin does not cover it, and the wires to the end tiles keep +0.793 ns ([runs/crosstalk.rst](runs/crosstalk.rst), run 19's summary in `runs/19/`) |
 
-Sign-off of run 17 ended `SIGNOFF FAIL htf_tile: 28 passed; failed: record`
-and `SIGNOFF FAIL serrana_htf: 28 passed; failed: electrical, levels,
-record`. The top's electrical failure was two buffers over the fanout
-limit (56 and 31 loads) from the placement repair; commit 5447266 runs the
-electrical repair again after the timing repair there. The flow's own
-report listed a third buffer with 9 loads, one of them an antenna diode,
-which sign-off counts as capacitance and not as fanout.
+The insertion delays and the slack at the ports that the block leaves
+for the chip are in the integration notes.
 
-Run 18 built commit 086f593 from a clean clone in the same way
-([runs/18_release.rst](runs/18_release.rst)), with sign-off run once with
-`--record` and once with `--release` at each level:
-
-* Tile: `SIGNOFF PASS htf_tile: 29 passed` with `--release`, after the
-  `--record` run (also `SIGNOFF PASS`) renewed the tile's rows of
-  `runs/signoff.csv`. Its figures equal run 17's above.
-* Top: setup +0.206 ns and hold +0.050 ns by the flow after the ECO
-  (repaired global route +0.234, routed +0.143 ns); the placement repair
-  found and fixed both fanout violations. Its sign-off runs had not
-  finished when this was written, so the top has no verdict yet and its
-  rows of `runs/signoff.csv` are still release 1.0's.
-* Flat timing: setup +0.206 ns, hold +0.040 ns. The check fails on one
-  line: the launch/capture skew across `u_tile_0`'s inputs is 0.525 ns
-  against its 0.5 ns (0.530 ns in run 17, where it went unlisted).
-* Every other own check passed (hand-off read-back and its bad-input
-  cases, targets, four-state reset, scan shift, stricter antenna deck).
-
-Release 1.1 is therefore not signed off: the top's release sign-off and
-the flat skew remain. The integration notes still describe release 1.0's
-views; run 18's clock arrivals and port slack are in its record.
+Run 17 built commit 8b5ff24 from a clean clone
+([runs/17_release_candidate.rst](runs/17_release_candidate.rst)); its top
+failed sign-off on two buffers over the fanout limit. Run 18 built commit
+086f593 ([runs/18_release.rst](runs/18_release.rst)) and passed
+`signoff run --release` at both levels (top setup +0.206 ns), but its flat
+timing failed the 0.5 ns launch/capture skew across `u_tile_0`'s inputs
+(0.525 ns), which commit 8f77055 removes.
 
 ## Release 1.0
 
@@ -181,17 +191,22 @@ outline that 58% in the tiles and 46% in the centre region give is:
   run drives, and its proof with `scan_en` held low did not finish in
   1,200 s. At a release the tile's own bench catches 28 of 30 of all
   mutants and 14 of 20 control mutants, which is exactly the bar of 70%.
-* Release 1.1 is not signed off. In run 18 the tile passed sign-off with
-  `--release`; the top's sign-off had not finished, and flat timing fails
-  its 0.5 ns launch/capture skew across `u_tile_0`'s inputs (0.525 ns, from
-  the top's configuration registers at 2.002 ns to the tile's at up to
-  2.527 ns, slow corner). The top's tree would have to reach the outer
-  tiles earlier, or its launching registers later; not tried.
-* CI takes about 35 minutes, over its 20-minute aim. Most of it is the
-  tile's function checks, where one single-threaded step of sign-off's
-  mutant check (reading the tile's proof netlist into ABC) took 14.5
-  minutes in a timed local run. Running the parts side by side was
-  written but not tested, so it did not land.
+* Detailed routing of the top needs many passes over the inner tiles. In
+  run 19 it ended with 20 Metal5 shorts between long wires over `u_tile_2`
+  and `u_tile_3` after three passes (run 18: 1), and only the ECO's
+  incremental route cleared them. A layout that leaves the router more
+  Metal5 over the inner tiles was not tried.
+* The top's clock stage leaves the tiles 0.2 ns ahead in its estimate, an
+  offset read from run 18's flat timing rather than a model of why the
+  estimate misses (the far tiles' clock slew and the top tree's routed
+  wires). Run 19's flat timing put the tile-pin skew at 0.386 ns against
+  the 0.35 ns that run 18's arrivals predicted.
+* CI: the four groups of `make ci` run side by side since commit
+  da61fde. A clean clone with an empty HOME took 20 min 39 s with the top's
+  flow and a sign-off running beside it, against 34.5 min one after
+  another. The long pole is one single-threaded step of sign-off's mutant
+  check on the tile (ABC reading the tile's proof netlist, 14.5 min), so
+  CI stays close to its 20-minute aim.
 * The flow's stage reports count antenna diodes as loads in their fanout
   list (OpenROAD's `report_check_types`), and sign-off does not, so a
   net of 8 gates and a diode shows in the flow's report only.
