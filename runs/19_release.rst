@@ -12,57 +12,60 @@ top's registers on paths to and from the tiles (``tile_clock_lead`` in
 ``flow/serrana_htf/setup.tcl``), which gave 7 delay stages at the clock's
 root against run 18's 5. The aim was flat timing's launch/capture skew
 across the tile pins, 0.525 ns at ``u_tile_0``'s inputs in run 18 against
-the check's 0.5 ns.
+the check's 0.5 ns. The whole run took 5 h 8 min (tile flow 43 min, top
+flow 3 h 5 min with the tile's sign-off beside it, top sign-off 64 min
+with the own checks beside it), on a machine that was also running run
+18's top sign-off, a CI trial and the crosstalk bounds.
 
 Stage figures
 -------------
 
 The tile's flow is unchanged since run 18, and its netlist, DEF, LEF and
-Liberty views came out equal to run 18's; its stage figures are run 18's.
+Liberty views came out equal to run 18's, and so did its stage figures.
 
-.. list-table:: Stage figures of run 19's top, slow-corner setup (functional) and fast-corner hold, ns (``flow/stage_table.sh``)
+.. list-table:: Stage figures of run 19, slow-corner setup (functional) and fast-corner hold, ns (``flow/stage_table.sh``); run 18's top differs only routed (+0.143, +0.008) and after the ECO (+0.206, +0.050)
    :header-rows: 1
 
    * - Stage
+     - Tile setup
+     - Tile hold
      - Top setup
      - Top hold
-     - Run 18 setup
-     - Run 18 hold
    * - repair at placement
-     - +0.284
-     - -0.254
+     - +0.163
+     - +0.088
      - +0.284
      - -0.254
    * - detailed placement
-     - +0.060
-     - -0.249
+     - +0.071
+     - +0.089
      - +0.060
      - -0.249
    * - after the tree
-     - +0.279
-     - +0.029
+     - +0.302
+     - +0.050
      - +0.279
      - +0.029
    * - global route, before repair
-     - -0.023
-     - +0.027
+     - +0.119
+     - +0.015
      - -0.023
      - +0.027
    * - global route, repaired
-     - +0.234
-     - +0.027
+     - +0.309
+     - +0.015
      - +0.234
      - +0.027
    * - routed and extracted
+     - +0.220
+     - +0.033
      - +0.150
      - +0.009
-     - +0.143
-     - +0.008
    * - ECO
+     - +0.221
+     - +0.055
      - +0.199
      - +0.051
-     - +0.206
-     - +0.050
 
 The top's registers came out at 2.272 to 2.540 ns (mean 2.425 ns) in the
 clock stage's estimate, 0.19 ns later than run 18's. Correlation (target
