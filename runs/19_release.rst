@@ -13,7 +13,7 @@ top's registers on paths to and from the tiles (``tile_clock_lead`` in
 root against run 18's 5. The aim was flat timing's launch/capture skew
 across the tile pins, 0.525 ns at ``u_tile_0``'s inputs in run 18 against
 the check's 0.5 ns. The whole run took 5 h 8 min (tile flow 43 min, top
-flow 3 h 5 min with the tile's sign-off beside it, top sign-off 64 min
+flow 3 h 6 min with the tile's sign-off beside it, top sign-off 64 min
 with the own checks beside it), on a machine that was also running run
 18's top sign-off, a CI trial and the crosstalk bounds.
 
