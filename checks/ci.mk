@@ -1,13 +1,17 @@
 # Checks run on every landing: the test command that README gives is `make ci`
 
 SIGNOFF_JOBS ?= 8
+TILE_SIGNOFF_JOBS ?= 16
+BACKGROUND = nice -n 10
 
 .PHONY: ci ci-function ci-function-tile ci-function-top ci-model ci-early ci-targets
 
-# The four groups run side by side, each with its own output folder. Run one
-# after another they took 34.5 min on a clean clone; most of the tile's part
-# is one single-threaded step of the mutant check, which the other groups
-# now run beside.
+# The four groups run side by side, each with its own output folder. The
+# tile's group sets the time: its own testbench, built with and without
+# coverage, is one C++ file that takes about 14.5 min in a single compiler
+# process. Sign-off starts four builds at 16 cores, so the top's bench
+# builds beside those two, and the other groups run at a lower priority so
+# that the two long compiles keep a core each.
 ci:
 	$(MAKE) --no-print-directory --output-sync=target -j 4 ci-function-tile ci-function-top ci-model ci-targets
 
@@ -16,34 +20,34 @@ ci:
 ci-function: ci-function-tile ci-function-top
 
 ci-function-tile:
-	signoff run signoff/htf_tile.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/ci/htf_tile
+	signoff run signoff/htf_tile.toml --only lock,design,bench,mutants,coverage -j $(TILE_SIGNOFF_JOBS) --out build/ci/htf_tile
 
 ci-function-top:
-	signoff run signoff/serrana_htf.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/ci/serrana_htf
+	$(BACKGROUND) signoff run signoff/serrana_htf.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/ci/serrana_htf
 
 # Model unit tests and the crossbar routing sweep at 24, 32 and 40 columns
 ci-model:
 	mkdir -p build/model/test build/model/sweep
-	verilator --binary -j 4 -Wno-fatal --Mdir build/model/test --top-module htf_model_test model/htf_model_pkg.sv tests/model/htf_model_test.sv
+	$(BACKGROUND) verilator --binary -j 4 -Wno-fatal --Mdir build/model/test --top-module htf_model_test model/htf_model_pkg.sv tests/model/htf_model_test.sv
 	build/model/test/Vhtf_model_test
-	verilator --binary -j 4 -Wno-fatal --Mdir build/model/sweep --top-module htf_routing_sweep model/htf_model_pkg.sv tests/model/htf_routing_sweep.sv
+	$(BACKGROUND) verilator --binary -j 4 -Wno-fatal --Mdir build/model/sweep --top-module htf_routing_sweep model/htf_model_pkg.sv tests/model/htf_routing_sweep.sv
 	build/model/sweep/Vhtf_routing_sweep
 
 # Constraints and taps of the placed tile, and of the top's synthesized
 # netlist against views of the placed tile, so that CI stops short of the
 # tile's back end
 ci-early:
-	$(MAKE) TILE_VIEWS_FROM=placed tile-place tile-views top-synth
-	signoff run signoff/htf_tile.toml --early build/htf_tile/placed.odb -j $(SIGNOFF_JOBS) --out build/ci/htf_tile.early
-	signoff run signoff/serrana_htf.toml --early build/serrana_htf/synth.v -j $(SIGNOFF_JOBS) --out build/ci/serrana_htf.early
+	$(BACKGROUND) $(MAKE) TILE_VIEWS_FROM=placed tile-place tile-views top-synth
+	$(BACKGROUND) signoff run signoff/htf_tile.toml --early build/htf_tile/placed.odb -j $(SIGNOFF_JOBS) --out build/ci/htf_tile.early
+	$(BACKGROUND) signoff run signoff/serrana_htf.toml --early build/serrana_htf/synth.v -j $(SIGNOFF_JOBS) --out build/ci/serrana_htf.early
 
 # Floorplan and scan targets of the placed tile, and the bad-input cases
 # that must make that check and the antenna check fail. It follows ci-early,
 # whose make builds the placed tile, so that two makes never build it at once.
 ci-targets: ci-early
-	checks/targets.sh htf_tile
-	tests/cases/tile_pin_east.sh
-	tests/cases/antenna_long_wire.sh
+	$(BACKGROUND) checks/targets.sh htf_tile
+	$(BACKGROUND) tests/cases/tile_pin_east.sh
+	$(BACKGROUND) tests/cases/antenna_long_wire.sh
 
 # Every level from a clean checkout to GDS and its hand-off views, then
 # sign-off and the project's own checks. It takes hours and stays out of CI.
