@@ -201,12 +201,15 @@ outline that 58% in the tiles and 46% in the centre region give is:
   estimate misses (the far tiles' clock slew and the top tree's routed
   wires). Run 19's flat timing put the tile-pin skew at 0.386 ns against
   the 0.35 ns that run 18's arrivals predicted.
-* CI: the four groups of `make ci` run side by side since commit
-  da61fde. A clean clone with an empty HOME took 20 min 39 s with the top's
-  flow and a sign-off running beside it, against 34.5 min one after
-  another. The long pole is one single-threaded step of sign-off's mutant
-  check on the tile (ABC reading the tile's proof netlist, 14.5 min), so
-  CI stays close to its 20-minute aim.
+* CI: the four groups of `make ci` run side by side. The tile's group sets
+  the time, because its own testbench compiles to one C++ function of about
+  93,000 lines (the testbench's initial block with its tasks), which takes
+  14.5 min in one compiler process, and 16 min with coverage. Since commit
+  5ae434d sign-off builds the four benches of that group at once and the
+  other groups run at a lower priority. A clean clone with an empty HOME
+  then passed in 18 min 5 s on an otherwise idle machine, against 20 min
+  39 s before (with other runs beside it) and 20 min 34 s in CI. The
+  testbench is locked, so the compile can't be shortened here.
 * The flow's stage reports count antenna diodes as loads in their fanout
   list (OpenROAD's `report_check_types`), and sign-off does not, so a
   net of 8 gates and a diode shows in the flow's report only.
