@@ -124,19 +124,48 @@ control compares tile 1's window with 22 instead of 23, and a hit whose
 highest vote lands in column 22 reaches tile 1 only in the mutant. BMC
 found it at step 5.
 
-What is not proved
-------------------
+Mutant 105 by a lemma
+---------------------
 
 Tile mutant 105 writes ``held_column`` at the odd search steps as well, with
-the pick that was just taken. With ``scan_en`` held at 0 the proof was tried
-on ``htf_tile_peaks`` (run as ``checks/equiv/mutants.sh tile_105``). Signal
-correspondence left 1,635 flops, and ``pdr`` was still at frame 8 with some
-27,000 clauses when the 1,200 s limit ran out. That run came before BMC was
-added ahead of ``pdr``, so ``pdr`` had all of the time that signal
-correspondence left. The invariant it needs ties
-the row registers of one step to the pick of the step before, which is
-beyond what it found. The mutant stays open. With ``scan_en`` high it does
-differ, because the shadow then reloads every cycle.
+the pick of that step. Its miter with ``scan_en`` held at 0 (run as
+``checks/equiv/mutants.sh tile_105``) did not finish. Signal correspondence
+left 1,635 flops, and ``pdr`` was still at frame 8 with some 27,000 clauses
+when the 1,200 s limit ran out. The invariant that it needs ties the row
+registers of one step to the shadow and mask of the step before.
+
+``checks/equiv/held_column.sh`` proves a lemma on the original
+``htf_tile_peaks`` instead. At a step with no take and ``take_index`` below
+3, which is exactly where the mutant adds a write, ``pick_column`` equals
+the value that ``held_column[take_index]`` already holds. The reason is that
+such a step (3, 5 or 7) follows a take step with no copy in between. The
+row registers of both steps come from the same shadow and the same mask,
+because the mask changes only at a copy or a take and the shadow only at a
+copy. With the lemma, the mutant's extra writes store the value already
+held, so from any start that the two share, they keep equal states and
+outputs.
+
+The assertion is inserted into a copy of the RTL. The model is built as for
+the miters (``clk2fflogic``, the clock gate's Liberty function, zero start),
+except that ``clk`` changes on every step of the model
+(``checks/equiv/lemma_clock.il`` and ``lemma_top.v``). A free clock lets the
+clock stay put for any number of steps, which no induction of fixed depth
+can bridge. The flops and the gate's latch only act on the values at an edge
+or in a low phase, so a clock held for several steps adds nothing but more
+changes of ``rst_n`` within one phase, whose effect is the reset that one
+step of it gives. ``rst_n``, ``copy``, ``count`` and ``threshold`` are free
+in every step. ABC's ``bmc3`` finds no counterexample in 8 steps from the
+zero start, and ``ind`` closes the induction within 8 steps. The control
+asserts the same equality at the take steps, where it is false, and gets a
+counterexample in frame 3::
+
+   PASS  PROVED  lemma: no counterexample in 8 steps, and the induction closes, 101 s
+   PASS  COUNTEREXAMPLE  control: assertion fails in frame 3, 12 s
+
+The command was ``checks/equiv/held_column.sh`` (one core, 112 s in all),
+with the same Yosys and ABC as above. The miter case ``tile_105`` stays in
+``mutants.sh`` unchanged and was not run again. With ``scan_en`` high
+the mutant does differ, because the shadow then reloads every cycle.
 
 ``signoff`` still lists these mutants as survivors, because its own proof
 starts from zeros with the instances cut out and gives up after about a

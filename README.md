@@ -186,10 +186,13 @@ outline that 58% in the tiles and 46% in the centre region give is:
   clocks, clock-gate latches and asynchronous resets on one global step
   with every input free, and starts from zeros with the unreset register
   at any value. The router's proof covers the hit router alone. The tile's
-  held candidate written again outside a take (105) stays open. It differs
-  only while `scan_en` is high during a peak search, which no functional
-  run drives, and its proof with `scan_en` held low did not finish in
-  1,200 s. At a release the tile's own bench catches 28 of 30 of all
+  held candidate written again outside a take (105) survives as well. Its
+  miter with `scan_en` held low did not finish in 1,200 s, but
+  `checks/equiv/held_column.sh` proves a lemma on the original RTL from
+  which it follows: each extra write stores the value already held. That
+  proof has the clock change on every step of the model, where the miters
+  leave it free. With `scan_en` high during a peak search the mutant does
+  differ. At a release the tile's own bench catches 28 of 30 of all
   mutants and 14 of 20 control mutants, which is exactly the bar of 70%.
 * Detailed routing of the top needs many passes over the inner tiles. In
   run 19 it ended with 20 Metal5 shorts between long wires over `u_tile_2`
@@ -260,6 +263,7 @@ rebuilt from the committed files.
 | `checks/targets.sh` | floorplan, pin, layer and scan targets of the placed levels |
 | `checks/antenna/run.sh GDS TOP` | antennas with a stricter copy of the kit's deck, made at run time, which counts only diodes of more than 0.16 um2 (`tests/cases/antenna_long_wire.sh` is its bad-input case) |
 | `checks/equiv/mutants.sh` | sequential equivalence of the surviving mutants with the original RTL, with two control mutants that must be found different (about 10 minutes, outside CI) |
+| `checks/equiv/held_column.sh` | the lemma on `htf_tile_peaks` behind tile mutant 105, by BMC and induction, with a control lemma that must fail (about 2 minutes, outside CI) |
 
 The bench runs under `signoff` (`signoff run signoff/serrana_htf.toml --only
 bench`). It has ten runs, one of them the sustained workload that prints
