@@ -195,10 +195,18 @@ outline that 58% in the tiles and 46% in the centre region give is:
   differ. At a release the tile's own bench catches 28 of 30 of all
   mutants and 14 of 20 control mutants, which is exactly the bar of 70%.
 * Detailed routing of the top needs many passes over the inner tiles. In
-  run 19 it ended with 20 Metal5 shorts between long wires over `u_tile_2`
-  and `u_tile_3` after three passes (run 18: 1), and only the ECO's
-  incremental route cleared them. A layout that leaves the router more
-  Metal5 over the inner tiles was not tried.
+  run 19 it ended with 20 Metal5 shorts over `u_tile_2` and `u_tile_3`
+  after three rounds (run 18: 1), and only the ECO's incremental route
+  cleared them. `runs/19_metal5_use.py` read run 19's layout
+  ([runs/19/metal5_use.txt](runs/19/metal5_use.txt)). Every short lies
+  between y = 561 and 669 um, where the outer tiles' outputs cross on the
+  double-spaced rule, and 19 of the 20 are between two such outputs. The
+  shorts lie 3.9 to 19.3 um from the tile's Metal5 supply pads, spread over
+  the 37.8 um between pad columns, so the pads are not the cause. Metal5
+  is not full there either: the densest 40 um band at mid-tile carries
+  28 double-spaced wires, about 59% of its tracks. The cause is therefore
+  still open; the double-spaced rule's handling in the detailed router is
+  the next thing to test, on the routing stage of run 19.
 * The top's clock stage leaves the tiles 0.2 ns ahead in its estimate, an
   offset read from run 18's flat timing rather than a model of why the
   estimate misses (the far tiles' clock slew and the top tree's routed
