@@ -10,6 +10,7 @@ import sys
 from collections import Counter
 
 build = sys.argv[1]
+print(f"Written by runs/19_metal5_use.py from {build}")
 pitch = 0.42
 band = 40.0
 tile_width = 641.76
