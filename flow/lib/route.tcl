@@ -71,6 +71,15 @@ set_global_routing_layer_adjustment Metal2 0.65
 if {$top_layer eq "Metal5"} {
   set_global_routing_layer_adjustment Metal3 0.5
   set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+  # The outer tiles' outputs cross tiles 1 to 4 on Metal5 on the
+  # double-spaced rule, between y = 520 and 800 um. At the capacity above,
+  # detailed routing of the top still left shorts between them after three
+  # rounds (run 19). At half of it there, the global router spreads them and
+  # detailed routing ends clean in its first round (run 20).
+  set_global_routing_region_adjustment {672 520 1976 800} -layer Metal5 -adjustment 0.5
+  set_global_routing_region_adjustment {3952 520 5256 800} -layer Metal5 -adjustment 0.5
+  utl::info FLW 74 "Metal5 at half capacity over tiles 1 to 4 from y = 520 to 800 um"
 } else {
   set_global_routing_layer_adjustment Metal3-$top_layer 0.15
 }
