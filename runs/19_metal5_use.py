@@ -67,4 +67,7 @@ for line in open(f"{build}/serrana_htf/route_drc.rpt"):
     gap = min(max(0, p[0] - x, x - p[2]) + max(0, p[1] - y, y - p[3]) for p in placed)
     print(f"  ({x:.2f}, {y:.2f}) on {box.group(5)}: {gap:.2f} um from the nearest pad")
 if found == 0:
-    sys.exit("no marker read from route_drc.rpt")
+    report = open(f"{build}/serrana_htf/route_drc.rpt").read()
+    if "violation" in report:
+        sys.exit("markers in route_drc.rpt that this script does not read")
+    print("  none: route_drc.rpt lists no marker")

@@ -168,6 +168,14 @@ timed by sign-off, run 15 by the flow.
      - +0.052 (tile), +0.052 (top)
      - 0
      - 363,528 (tile), 587,780 (top)
+   * - `20 <20_top_route.rst>`_
+     - serrana_htf
+     - run 19's build from the route stage with Metal5 spread over the inner tiles (commit e2c4e49): detailed route with no marker, SIGNOFF PASS with --release
+     - +0.217
+     - 0.0
+     - +0.052
+     - 0
+     - 587,770
 
 The back-end stages of the tile have their own records: clock tree
 (`tile-backend-1 <tile-backend-1.rst>`_), routing and GDS

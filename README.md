@@ -58,8 +58,9 @@ one command):
 Every own check passed: hand-off read-back with its two bad-input cases,
 floorplan and scan targets, four-state reset, scan shift, flat timing and
 the stricter antenna deck. The lock check passed at both levels, and
-`signoff/pending` is empty. Later commits change CI and the records only,
-so `make signoff` in a clone of 8f77055 rebuilds the release.
+`signoff/pending` is empty. `make signoff` in a clone of 8f77055 rebuilds
+the release. Later commits change CI, the records and the proofs, and one
+changes the top's routing (below).
 
 | target of release 1.1 | limit | run 19 |
 |---|---|---|
@@ -92,6 +93,22 @@ failed sign-off on two buffers over the fanout limit. Run 18 built commit
 `signoff run --release` at both levels (top setup +0.206 ns), but its flat
 timing failed the 0.5 ns launch/capture skew across `u_tile_0`'s inputs
 (0.525 ns), which commit 8f77055 removes.
+
+### Top routing after release 1.1
+
+Since commit e2c4e49 the top's global route gives Metal5 half of its
+capacity over tiles 1 to 4 between y = 520 and 800 um, where the outer
+tiles' outputs cross on the double-spaced rule. Detailed routing of the top
+then ends with no marker, where run 19 left 20 shorts, and its route stage
+took 42 min against 2 h 29 min. Run 20 rebuilt run 19's build from the
+route stage with this change
+([runs/20_top_route.rst](runs/20_top_route.rst)). The tile came out equal
+to run 19's by SHA-256. The top's ECO ended at setup +0.217 ns and hold
++0.052 ns (run 19: +0.199 and +0.051), and flat timing gave setup +0.217,
+hold +0.035 and a tile-pin skew of 0.399 ns. The top's
+sign-off passed with `--record` (30 checks) and `--release` (31 checks) at
+setup +0.217 ns, hold +0.052 ns and 110.86 mW, with 1.4% more wire than
+run 19. `runs/signoff.csv` keeps the release's figures from run 19.
 
 ## Release 1.0
 
@@ -194,19 +211,15 @@ outline that 58% in the tiles and 46% in the centre region give is:
   leave it free. With `scan_en` high during a peak search the mutant does
   differ. At a release the tile's own bench catches 28 of 30 of all
   mutants and 14 of 20 control mutants, which is exactly the bar of 70%.
-* Detailed routing of the top needs many passes over the inner tiles. In
-  run 19 it ended with 20 Metal5 shorts over `u_tile_2` and `u_tile_3`
-  after three rounds (run 18: 1), and only the ECO's incremental route
-  cleared them. `runs/19_metal5_use.py` read run 19's layout
-  ([runs/19/metal5_use.txt](runs/19/metal5_use.txt)). Every short lies
-  between y = 561 and 669 um, where the outer tiles' outputs cross on the
-  double-spaced rule, and 19 of the 20 are between two such outputs. The
-  shorts lie 3.9 to 19.3 um from the tile's Metal5 supply pads, spread over
-  the 37.8 um between pad columns, so the pads are not the cause. Metal5
-  is not full there either: the densest 40 um band at mid-tile carries
-  28 double-spaced wires, about 59% of its tracks. The cause is therefore
-  still open; the double-spaced rule's handling in the detailed router is
-  the next thing to test, on the routing stage of run 19.
+* Detailed routing of the top left Metal5 shorts over the inner tiles in
+  every release run (run 19: 20 after three detailed routes, cleared only by
+  the ECO's route). `runs/19_metal5_use.py` found them all between the
+  outer tiles' double-spaced outputs, which crowd the band from y = 520 to
+  800 um, and none at the tile's supply pads
+  ([runs/19/metal5_use.txt](runs/19/metal5_use.txt)). Commit e2c4e49
+  halves Metal5's global-route capacity in that band over tiles 1 to 4,
+  and run 20 then routed clean ([runs/20_top_route.rst](runs/20_top_route.rst)).
+  The change came after release 1.1 and is not in it.
 * The top's clock stage leaves the tiles 0.2 ns ahead in its estimate, an
   offset read from run 18's flat timing rather than a model of why the
   estimate misses (the far tiles' clock slew and the top tree's routed
