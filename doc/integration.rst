@@ -152,7 +152,8 @@ Clocks and time base
 (133.33 MHz), and the TDC's 1.875 ns tick must come from the same reference,
 four ticks per core cycle. The block cannot follow a frequency offset
 between the two: a slice is exactly 16 core cycles. ``clk_link`` is
-asynchronous to ``clk_core`` and may run at up to 80 MHz.
+asynchronous to ``clk_core``. It may run at any rate up to 80 MHz and may
+stop between words while both resets are high.
 
 Each clock has its own tree inside the block, from its pin to every
 register, the tiles' included. The chip balances its own tree against the
@@ -209,8 +210,10 @@ corner.
 
 After reset the block's period counter starts at 0. The chip's control
 logic must align it with the TDC's slice count by a ``TIME_LOAD`` write on
-any link before hits are sent. Until then hits are judged against a period
-number that has nothing to do with their timestamps.
+any link before hits are sent. Period ``T`` is aligned when it begins with
+the TDC's slice ``T``. A ``TIME_LOAD`` judged in slots 5 to 10 of a period
+gives the next period its number. Until then hits are judged against a
+period number that has nothing to do with their timestamps.
 
 Resets
 ------

@@ -136,7 +136,8 @@ Configuration registers
      - ``DELAY``
      - 4:0
      - 4
-     - restart; a value below 1 is taken as 1 and one above 27 as 27
+     - restart; a value below 1 is taken as 1 and one above 27 as 27. The
+       full rate of 32 hits a slice needs ``DELAY`` of at least 2
    * - 0x31
      - ``TIME_LOAD``
      - 8:0
@@ -172,9 +173,10 @@ Each link word is judged by the core in one core cycle, its judgement
 cycle. The judgement cycle begins with the ``k``-th rising ``clk_core``
 edge after the ``clk_link`` edge that transferred the word, with
 ``2 <= k <= 5``; which value applies depends on the phase of the two
-clocks. A testbench that cannot predict the phase keeps its stimulus at
-least six core cycles clear of the windows given below, or accepts either
-outcome.
+clocks. ``k`` may differ between links for words of one ``clk_link`` edge,
+so their writes to one register may land either way. A testbench that
+cannot predict the phase keeps its stimulus at least six core cycles clear
+of the windows given below, or accepts either outcome.
 
 For a hit judged in slot ``s`` of period ``T`` with slice ``h``, let
 ``a = (T - h) mod 512``:
@@ -333,16 +335,17 @@ accepted but not yet entered are counted as late in the next header. The
 period that follows has number ``T + 1``, or the loaded number, and uses
 the new ``DELAY``.
 
-Writes judged within five cycles of a period boundary, and writes to one
-register from different links within four cycles of each other, may land
-either way.
+Writes judged within five cycles of a period boundary may land either
+way, that is act as if judged on the other side of that boundary. Writes
+to one register from different links within four cycles of each other may
+also land in either order.
 
 Resets
 ------
 
 Both resets are asynchronous and active low, and both must be asserted
 together at power-up with both clocks running. Each must be held low for
-at least 100 ns (eight ``clk_link`` cycles); this covers the two-stage
+at least 100 ns at any ``clk_link`` rate; this covers the two-stage
 synchronizers in both domains and the acknowledgement from the core side
 of each link FIFO back to its link side. While either reset is low every
 ``linkN_ready`` is low, and while ``rst_core_n`` is low ``cand_valid`` is
@@ -358,11 +361,14 @@ low.
   words still in them. The core keeps its time base, configuration, stored
   hits and histogram, and packets go on. On the core side the link reset
   is synchronized for assertion as well as release: the core first stops
-  taking words, then sets the FIFO's read pointer to its write pointer. The
-  write pointer and storage are held, not cleared, so no old word is ever
-  taken again. ``linkN_ready`` rises only after the core side has
-  acknowledged, with the 4th to 8th rising ``clk_link`` edge after
+  taking words, then sets the FIFO's read pointer to its write pointer. Each
+  link stops on its own synchronizer, so the links may stop taking words in
+  different cycles. The write pointer and storage are held, not cleared, so
+  no old word is ever taken again. ``linkN_ready`` rises only after the core
+  side has acknowledged, with the 4th to 8th rising ``clk_link`` edge after
   ``rst_link_n`` rises.
+* When both resets have been low, ``linkN_ready`` rises with the 4th to 8th
+  rising ``clk_link`` edge after the later release.
 
 Test
 ----
@@ -371,8 +377,9 @@ Test
 ``test_mode`` high makes every internal reset (the outputs of the three
 reset synchronizers and the tile resets) follow the reset ports directly.
 In shift, ``scan_en`` and ``test_mode`` are high, both resets are held high
-and both clocks run at up to 25 MHz (40 ns). Chain 15 shifts on
-``clk_link`` and the others on ``clk_core``. The length of each chain
+and both clocks run at up to 25 MHz (40 ns). ``test_mode`` changes only
+while both resets are low. Chain 15 shifts on ``clk_link`` and the others
+on ``clk_core``. The length of each chain
 follows from the netlist. In functional mode the scan ports have 3.0 ns of
 the 7.5 ns period outside the block, and in shift 24 ns of the 40 ns
 period. Chain ``2 t + c`` (``t`` = 0 to
