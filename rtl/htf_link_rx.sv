@@ -29,6 +29,10 @@ module htf_link_rx (
   // Link side
 
   logic       transfer;
+  logic       slot_free;
+  logic [3:0] write_step;
+  logic [3:0] write_advance;
+  logic [3:0] write_gray_next;
   logic [3:0] write_pointer_next;
   logic [3:0] read_gray_link;
   logic [3:0] read_pointer_link;
@@ -36,15 +40,23 @@ module htf_link_rx (
   logic       acknowledge_link;
   logic       link_running;
 
-  assign transfer = link_valid && link_ready;
-  assign write_pointer_next = write_pointer + {3'd0, transfer};
+  for (genvar index = 0; index < 4; index++) begin : g_write_binary_link
+    assign write_pointer[index] = ^write_gray[3:index];
+  end
 
+  assign transfer = link_valid && link_ready;
+  assign slot_free = write_pointer - read_pointer_link != 4'(DEPTH);
+
+  // The link reset clears link_ready at any time, so one flop alone may see a
+  // transfer, the bit of write_gray that it toggles. A valid word is written into the
+  // free slot at the write pointer whether or not it is transferred, and counts only
+  // once the pointer passes it.
   for (genvar index = 0; index < DEPTH; index++) begin : g_word
     logic       word_enable;
     logic       word_clk;
     logic [31:0] held;
 
-    assign word_enable = transfer && write_pointer[2:0] == 3'(index);
+    assign word_enable = link_valid && slot_free && write_pointer[2:0] == 3'(index);
 
     htf_clock_gate u_gate (
       .clk(clk_link),
@@ -60,15 +72,37 @@ module htf_link_rx (
     assign storage[index] = held;
   end
 
+  // Gray increment: the bit above the trailing ones of the binary count
+  assign write_step[0] = !write_pointer[0];
+  assign write_step[1] = write_pointer[1:0] == 2'b01;
+  assign write_step[2] = write_pointer[2:0] == 3'b011;
+  assign write_step[3] = write_pointer[2:0] == 3'b111;
+
+  // Kit cells, so that synthesis cannot fold transfer into a multiplexer. Only the
+  // stepped bit sees transfer, and the others stay put through an AND gate held low.
+  for (genvar index = 0; index < 4; index++) begin : g_write_toggle
+    sg13g2_and2_1 u_advance (
+      .A(write_step[index]),
+      .B(transfer),
+      .X(write_advance[index])
+    );
+
+    sg13g2_xor2_1 u_toggle (
+      .A(write_gray[index]),
+      .B(write_advance[index]),
+      .X(write_gray_next[index])
+    );
+  end
+
   always_ff @(posedge clk_link or negedge link_core_rst_n) begin
     if (!link_core_rst_n) begin
-      write_pointer <= '0;
       write_gray <= '0;
     end else begin
-      write_pointer <= write_pointer_next;
-      write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
+      write_gray <= write_gray_next;
     end
   end
+
+  assign write_pointer_next = write_pointer + {3'd0, transfer};
 
   for (genvar index = 0; index < 4; index++) begin : g_read_sync
     htf_sync u_sync (
