@@ -4,16 +4,16 @@ SIGNOFF_JOBS ?= 8
 TILE_SIGNOFF_JOBS ?= 16
 BACKGROUND = nice -n 10
 
-.PHONY: ci ci-function ci-function-tile ci-function-top ci-model ci-early ci-targets
+.PHONY: ci ci-function ci-function-tile ci-function-top ci-model ci-early ci-targets ci-link-reset
 
-# The four groups run side by side, each with its own output folder. The
+# The five groups run side by side, each with its own output folder. The
 # tile's group sets the time: its own testbench, built with and without
 # coverage, is one C++ file that takes about 14.5 min in a single compiler
 # process. Sign-off starts four builds at 16 cores, so the top's bench
 # builds beside those two, and the other groups run at a lower priority so
 # that the two long compiles keep a core each.
 ci:
-	$(MAKE) --no-print-directory --output-sync=target -j 4 ci-function-tile ci-function-top ci-model ci-targets
+	$(MAKE) --no-print-directory --output-sync=target -j 5 ci-function-tile ci-function-top ci-model ci-targets ci-link-reset
 
 # Lock, design rules, bench, mutants and coverage at both levels; the tile is tested
 # where it stands, through the top's bench
@@ -32,6 +32,12 @@ ci-model:
 	build/model/test/Vhtf_model_test
 	$(BACKGROUND) verilator --binary -j 4 -Wno-fatal --Mdir build/model/sweep --top-module htf_routing_sweep model/htf_model_pkg.sv tests/model/htf_routing_sweep.sv
 	build/model/sweep/Vhtf_routing_sweep
+
+# Link reset in the aperture of a clk_link edge, on the receiver and on the
+# receiver of commit 09aedd8, which must fail it
+ci-link-reset:
+	$(BACKGROUND) tests/link_reset/run.sh
+	$(BACKGROUND) tests/cases/link_reset_replay.sh
 
 # Constraints and taps of the placed tile, and of the top's synthesized
 # netlist against views of the placed tile, so that CI stops short of the

@@ -149,3 +149,22 @@ or run that covers it. Bench runs are named by their plusargs.
        planned 16,500 cells, and the floorplan was derived from the
        measured area.
      - First synthesis at 24, 32 and 40 columns (plan document).
+   * - S6
+     - A link reset that falls in the aperture of a ``clk_link`` edge at
+       which a word is transferred clears ``link_ready`` at once. The
+       transfer that it gates fed a binary write pointer, its Gray copy
+       and the word clock gates, which that reset does not clear, so each
+       flop could resolve on its own and the Gray pointer take a code that
+       no count gives (1000 after 0111). The core, still running until its
+       own synchronizer sees the reset, then took the words written eight
+       transfers earlier again.
+     - serious
+     - The write pointer is held in Gray code alone, and a transfer
+       toggles one bit of it through a kit AND and XOR cell, so a single
+       flop sees the transfer. A valid word is written into the free slot
+       at the pointer whether or not it is transferred.
+     - Directed simulation ``tests/link_reset`` (reset at a transfer edge,
+       a random mix of old and new bits in every register whose input the
+       reset changes, reset delay to the core side from 0 to 7.5 ns) and
+       its bad-input case ``tests/cases/link_reset_replay.sh``.
+

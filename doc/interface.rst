@@ -362,11 +362,14 @@ low.
   hits and histogram, and packets go on. On the core side the link reset
   is synchronized for assertion as well as release: the core first stops
   taking words, then sets the FIFO's read pointer to its write pointer. Each
-  link stops on its own synchronizer, so the links may stop taking words in
-  different cycles. The write pointer and storage are held, not cleared, so
-  no old word is ever taken again. ``linkN_ready`` rises only after the core
-  side has acknowledged, with the 4th to 8th rising ``clk_link`` edge after
-  ``rst_link_n`` rises.
+  receiver has a synchronizer of its own in the RTL, which synthesis may
+  merge, so the links may stop taking words in different cycles. The write
+  pointer and storage are held, not cleared, so no old word is ever taken
+  again. When ``rst_link_n`` falls at a ``clk_link`` edge that offers a
+  word, the receiver and the link's own register may each take that edge
+  either way, so the word is lost, or taken twice if the link sends it
+  again. ``linkN_ready`` rises only after the core side has acknowledged,
+  with the 4th to 8th rising ``clk_link`` edge after ``rst_link_n`` rises.
 * When both resets have been low, ``linkN_ready`` rises with the 4th to 8th
   rising ``clk_link`` edge after the later release.
 

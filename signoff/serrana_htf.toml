@@ -69,11 +69,13 @@ from = ["rst_link_n"]
 to = ["g_link[*].u_link_rx.u_link_reset_sync.stage1_reg"]
 reason = "a link reset reaches the core side of each receiver as a level through its own two-flop synchronizer"
 
+# The link domain's reset, with the reset-domain crossing that it leaves in
+# each receiver, which sign-off does not search for and tests/link_reset tests
 [[crossing]]
 scheme = "reset"
 from = ["rst_link_n"]
 to = ["u_link_reset.stage1_reg", "u_link_reset.stage2_reg"]
-reason = "reset synchronizer of the link domain"
+reason = "reset synchronizer of the link domain; its output clears each receiver's link_ready at once, and the transfer that link_ready gates crosses into the write pointer, which only the core reset clears; one kit AND and XOR cell a bit let only the Gray bit that a transfer toggles see it, so either outcome of that single flop is a legal count, and no FIFO word or clock gate sees the transfer"
 
 [[crossing]]
 scheme = "reset"

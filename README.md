@@ -225,7 +225,7 @@ outline that 58% in the tiles and 46% in the centre region give is:
   estimate misses (the far tiles' clock slew and the top tree's routed
   wires). Run 19's flat timing put the tile-pin skew at 0.386 ns against
   the 0.35 ns that run 18's arrivals predicted.
-* CI: the four groups of `make ci` run side by side. The tile's group sets
+* CI: the five groups of `make ci` run side by side. The tile's group sets
   the time, because its own testbench compiles to one C++ function of about
   93,000 lines (the testbench's initial block with its tasks), which takes
   14.5 min in one compiler process, and 16 min with coverage. Since commit
@@ -263,13 +263,13 @@ outline that 58% in the tiles and 46% in the centre region give is:
 
 The tools the project needs are the `signoff` command (the project's
 sign-off), OpenROAD and OpenSTA, Yosys with its built-in `read_slang`,
-Verilator, Icarus Verilog, KLayout, GNU make and the IHP SG13G2 kit in
-`$PDK_ROOT`. `build/` may be a link to a cache folder; everything in it is
+Verilator, Icarus Verilog with `iverilog-vpi` and gcc, KLayout, GNU make,
+patch and the IHP SG13G2 kit in `$PDK_ROOT`. `build/` may be a link to a cache folder; everything in it is
 rebuilt from the committed files.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design rules, bench, mutants and coverage at both levels, model tests, the tile through placement, early sign-off of both levels, and the floorplan and scan target check with its bad-input case |
+| `make ci` | the test command: lock, design rules, bench, mutants and coverage at both levels, model tests, the tile through placement, early sign-off of both levels, the floorplan and scan target check with its bad-input case, and the link reset test with its bad-input case |
 | `make tile-place`, `make top-place` | one level through detailed placement |
 | `make tile-gds`, `make top-gds` | one level's clock tree, routing, fill, ECO and GDS (the top builds the tile first) |
 | `make handoff` | hand-off views of both levels in `build/handoff`: GDS, LEF with the pins' antenna figures, Liberty at slow, typical and fast, netlist, SPEF at each corner, and each mode's SDC as plain values |
@@ -278,6 +278,7 @@ rebuilt from the committed files.
 | `signoff run signoff/htf_tile.toml` | the tile's full sign-off, after `make tile-gds` |
 | `make flat-timing` | flat timing of the routed top with each tile through its own netlist and SPEF, both modes, slow and fast, with clock arrival at port registers and across tile pins |
 | `make crosstalk` | crosstalk bound: the routed tile alone and the routed top flat with its tiles at the slow corner, every coupling capacitor counted once and twice (Miller factor 2), with WNS and TNS at both, the ten worst paths, the nets on them and the wires to the end tiles with their coupling and slack change, in `build/crosstalk/summary.txt`; figures, not a bar (`tests/cases/crosstalk_no_coupling.sh` is its bad-input case) |
+| `tests/link_reset/run.sh` | the link receiver with a link reset at a transferring `clk_link` edge: every register that the reset's edge changes takes a random mix of its old and new bits, over 50 clock phases and reset delays to the core side of 0 to 7.5 ns; no word may be taken twice or out of order, and ready must rise again (Icarus with a small VPI module; `tests/cases/link_reset_replay.sh`, the receiver of commit 09aedd8, is its bad-input case) |
 | `checks/xstate/run.sh` | four-state simulation of the synthesized netlists: no control output unknown after reset |
 | `checks/scan/run.sh htf_tile` or `serrana_htf` | shift through every scan chain of the placed database (`STAGE=eco` for the finished one), with ideal clocks |
 | `checks/power/sources.tcl` | writes the IR feed points of both levels from the top's grid |
