@@ -33,6 +33,37 @@ foreach cell [$block_db getInsts] {
   dict set masters [$cell getName] [[$cell getMaster] getName]
 }
 
+# Drivers over their Liberty capacitance limit on the extracted wires are
+# sized up in their own family, because the estimates before routing read
+# the longest nets light (run 21: three flops that drive the far tile).
+proc capacitance_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_capacitance -violators
+  set pins {}
+  foreach line [split [utl::teeStringEnd] \n] {
+    if {[regexp {^(\S+)\s.*\(VIOLATED\)\s*$} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+set resized 0
+foreach pin [capacitance_violators] {
+  set cell [get_cells -of_objects [get_pins $pin]]
+  set master [get_property $cell ref_name]
+  if {![regexp {^(.*_)(\d+)$} $master -> stem size]} continue
+  foreach larger {2 4 8 16} {
+    set candidate $stem$larger
+    if {$larger <= $size || $candidate in $dont_use_cells || [get_lib_cells -quiet */$candidate] eq ""} continue
+    replace_cell [get_full_name $cell] $candidate
+    incr resized
+    break
+  }
+}
+set left [capacitance_violators]
+utl::info FLW 92 "ECO: $resized drivers sized up for capacitance, [llength $left] still over: $left"
+
 # Only timing is repaired. The antenna diodes count as loads for
 # repair_design, which then splits nets that break no limit at sign-off
 # with buffers that it sizes without wire parasitics. Setup is repaired by
