@@ -33,15 +33,18 @@ foreach cell [$block_db getInsts] {
   dict set masters [$cell getName] [[$cell getMaster] getName]
 }
 
-# Drivers over their Liberty capacitance limit on the extracted wires are
-# sized up in their own family, because the estimates before routing read
-# the longest nets light (run 21: three flops that drive the far tile).
-proc capacitance_violators {} {
+# Drivers loaded above 90% of their Liberty capacitance limit on the
+# extracted wires are sized up in their own family, because the estimates
+# before routing read the longest nets light and the incremental route below
+# can lengthen a net by a few percent (run 21: four flops that drive the far
+# tile, one of them pushed over its limit by the ECO's own route).
+proc capacitance_near_limit {fraction} {
   utl::teeStringBegin
-  report_check_types -max_capacitance -violators
+  report_check_types -max_capacitance -max_count 500
   set pins {}
   foreach line [split [utl::teeStringEnd] \n] {
-    if {[regexp {^(\S+)\s.*\(VIOLATED\)\s*$} $line -> pin]} {
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+\s+\((MET|VIOLATED)\)} $line -> pin limit load]
+        && $load > $fraction * $limit} {
       lappend pins $pin
     }
   }
@@ -49,7 +52,7 @@ proc capacitance_violators {} {
 }
 
 set resized 0
-foreach pin [capacitance_violators] {
+foreach pin [capacitance_near_limit 0.9] {
   set cell [get_cells -of_objects [get_pins $pin]]
   set master [get_property $cell ref_name]
   if {![regexp {^(.*_)(\d+)$} $master -> stem size]} continue
@@ -61,8 +64,8 @@ foreach pin [capacitance_violators] {
     break
   }
 }
-set left [capacitance_violators]
-utl::info FLW 92 "ECO: $resized drivers sized up for capacitance, [llength $left] still over: $left"
+set left [capacitance_near_limit 0.9]
+utl::info FLW 92 "ECO: $resized drivers sized up for capacitance, [llength $left] still above 90% of their limit: $left"
 
 # Only timing is repaired. The antenna diodes count as loads for
 # repair_design, which then splits nets that break no limit at sign-off
