@@ -159,13 +159,13 @@ Each clock has its own tree inside the block, from its pin to every
 register, the tiles' included. The chip balances its own tree against the
 insertion delays below, which are the clock arrivals at the registers'
 clock pins with the pin driven by a ``sg13g2_buf_4``, in the functional
-mode of release 1.1 (run 19, commit 8f77055). The range and mean
+mode of release 1.2 (run 21, commit 0d95c32). The range and mean
 over every register come from flat timing with each tile through its own
 netlist (``make flat-timing``). The last column is the mean over the port
 registers, the block's own registers on paths from and to its ports (47 on
-``clk_core``, 1,056 on ``clk_link``), as sign-off measures it.
+``clk_core``, 1,044 on ``clk_link``), as sign-off measures it.
 
-.. list-table:: Clock insertion delay (ns), release 1.1 (run 19)
+.. list-table:: Clock insertion delay (ns), release 1.2 (run 21)
    :header-rows: 1
 
    * - Clock
@@ -178,35 +178,36 @@ registers, the block's own registers on paths from and to its ports (47 on
    * - ``clk_core``
      - slow
      - 16,631
-     - 1.992
-     - 2.322
-     - 2.578
-     - 2.354
+     - 1.857
+     - 2.223
+     - 2.465
+     - 2.284
    * - ``clk_core``
      - fast
      - 16,631
-     - 0.863
-     - 1.023
-     - 1.156
-     - 1.028
+     - 0.784
+     - 0.962
+     - 1.090
+     - 0.982
    * - ``clk_link``
      - slow
-     - 1,094
-     - 1.009
-     - 1.101
-     - 1.158
-     - 1.101
+     - 1,082
+     - 0.993
+     - 1.095
+     - 1.146
+     - 1.095
    * - ``clk_link``
      - fast
-     - 1,094
-     - 0.435
-     - 0.462
-     - 0.484
-     - 0.469
+     - 1,082
+     - 0.429
+     - 0.464
+     - 0.488
+     - 0.471
 
-Release 1.0 had ``clk_core`` at 1.837 to 2.377 ns (mean 2.142, 2.094 at
-the port registers) and ``clk_link`` at 0.989 to 1.112 ns at the slow
-corner.
+Release 1.1 had ``clk_core`` at 1.992 to 2.578 ns (mean 2.322, 2.354 at
+the port registers) and ``clk_link`` at 1.009 to 1.158 ns at the slow
+corner, and release 1.0 had ``clk_core`` at 1.837 to 2.377 ns (mean 2.142,
+2.094 at the port registers).
 
 After reset the block's period counter starts at 0. The chip's control
 logic must align it with the TDC's slice count by a ``TIME_LOAD`` write on
@@ -249,18 +250,19 @@ The budgets count from the mean clock arrival at the block's port
 registers (the last column of the insertion delay table), not from the
 clock pin. The hand-off SDC writes each port delay with a
 ``-reference_pin`` on the clock pin of one register near the mean arrival
-of its clock (``tile_hit_phi[83]_reg/CLK`` for ``clk_core`` and
-``g_link[3].u_link_rx.g_word[7].held[25]_reg/CLK`` for ``clk_link``). Every input is assumed
-to be driven by a ``sg13g2_buf_4`` and every output to see 10 fF.
+of its clock (``u_peak_merger.g_word[3].held[2]_reg/CLK`` for
+``clk_core`` and ``g_link[2].u_link_rx.g_word[7].held[3]_reg/CLK`` for
+``clk_link``). Every input is assumed to be driven by a ``sg13g2_buf_4``
+and every output to see 10 fF.
 
 Within these budgets the block leaves the following slack at its ports,
 the worst path from the inputs and to the outputs of each clock, timed on
-the top's hand-off views of release 1.1 (run 19) in the functional mode
+the top's hand-off views of release 1.2 (run 21) in the functional mode
 with ``scan_en`` and ``test_mode`` at 0 (``runs/port_slack.tcl``): setup
 at the slow corner, hold at the fast corner, both with the SDC's
 uncertainty.
 
-.. list-table:: Slack at the ports (ns), release 1.1 (run 19)
+.. list-table:: Slack at the ports (ns), release 1.2 (run 21)
    :header-rows: 1
 
    * - Clock
@@ -269,20 +271,20 @@ uncertainty.
      - To the outputs
    * - ``clk_core``
      - setup
-     - +0.569
-     - +2.312
+     - +0.306
+     - +2.500
    * - ``clk_core``
      - hold
-     - +0.116
-     - +0.175
+     - +0.148
+     - +0.161
    * - ``clk_link``
      - setup
-     - +3.694
-     - +5.852
+     - +3.724
+     - +5.926
    * - ``clk_link``
      - hold
-     - +0.082
-     - +0.202
+     - +0.080
+     - +0.169
 
 A chip that uses less than the budget outside the block gains the
 difference here; one that uses more must stay within these figures.
@@ -313,7 +315,7 @@ block.
      - the block's own core logic
    * - 15
      - ``clk_link``
-     - 1,094
+     - 1,082
      - every ``clk_link`` register
 
 Antennas
@@ -330,15 +332,15 @@ the chip's own wire on each of these nets.
 Views
 -----
 
-Release 1.1 is commit 8f77055. Its views were built from a clean
-checkout of that commit by ``make tile-gds`` and ``make handoff`` (run 19),
-and both levels passed ``signoff run --release`` on them; their hashes are
-in each level's ``SHA256SUMS``. Release 1.0 is commit bb5176d, whose views
-``make signoff`` rebuilds in a clean checkout of that commit. Each view
-comes from the finished layout of each level. The Liberty views were
-written one corner a session, and the SDC of each mode holds plain values:
-clocks, port delays, drivers, loads, derates, case analysis and
-exceptions, with no file sourced.
+Release 1.2 is commit 0d95c32. Its views were built by ``make tile-gds``
+and ``make handoff`` in a checkout with an empty build folder (run 21), and
+both levels passed ``signoff run --release`` on them; their hashes are in
+each level's ``SHA256SUMS``. Releases 1.1 (commit 8f77055) and 1.0
+(commit bb5176d) are rebuilt by ``make signoff`` in a clean checkout of
+their commits. Each view comes from the finished layout of each level. The
+Liberty views were written one corner a session, and the SDC of each mode
+holds plain values: clocks, port delays, drivers, loads, derates, case
+analysis and exceptions, with no file sourced.
 
 .. list-table::
    :header-rows: 1
@@ -369,35 +371,34 @@ exceptions, with no file sourced.
      - hashes of the files above
      -
 
-.. list-table:: First 16 hex digits of the SHA-256 of release 1.1's views (run 19; full hashes in ``SHA256SUMS``)
+.. list-table:: First 16 hex digits of the SHA-256 of release 1.2's views (run 21; full hashes in ``SHA256SUMS``)
    :header-rows: 1
 
    * - File
      - ``serrana_htf``
      - ``htf_tile``
    * - ``B.gds``
-     - ``c5cf576d2116204f``
-     - ``d0632a60d2032d06``
+     - ``e0eef57674c42bcc``
+     - ``c2aba03f0d82de2b``
    * - ``B.lef``
-     - ``39403911ad92cdb5``
+     - ``88a20ba3b352e993``
      - ``de18538defcb81c2``
    * - ``B.v``
-     - ``31486514cc48c6a8``
+     - ``b82668c7d8492527``
      - ``d27b4cef85acb533``
    * - ``B_slow.lib``
-     - ``1eac008d909b1522``
+     - ``e3475cc3a1d64490``
      - ``ee8f2f847b73843f``
    * - ``B_fast.lib``
-     - ``3c8bc254e2e8b3bb``
+     - ``bca4e0d1e3bd1f5b``
      - ``b099451c7d67ea29``
    * - ``B_func.sdc``
-     - ``70f57fed05968ddd``
+     - ``20dc1e9839787427``
      - ``b8dc864cba31255b``
 
 The GDS and the SPEF carry their write time, so a rebuild gives other
-hashes for them. Run 19 rebuilt the tile with the same tile flow as run
-18, and its netlist, LEF and Liberty views came out equal to run 18's, and
-its SPEF equal apart from the date line.
+hashes for them. The tile is unchanged since release 1.1: its netlist, LEF,
+Liberty and SDC views are equal to release 1.1's.
 
 The top's netlist instantiates ``htf_tile`` and the SRAM
 ``RM_IHPSG13_2P_256x32_c2_bm_bist``, whose views are the tile's files and

@@ -8,9 +8,9 @@ on the placed block. Runs 04, 06, 07, 08, 10, 11 and 12 are routed runs, timed
 by sign-off with extracted parasitics and built clock trees after hold
 repair. Their DRC counts are zero, zero, 22 (Metal3 spacing beside the
 tiles' pins), zero, zero, zero and zero (runs 11 and 12). Run 12 rebuilt run 11's layout
-from a clean checkout, and its figures are the top's. Runs 13 to 18 give
-the setup after the ECO, or routed where no ECO ran; runs 14, 17 and 18 are
-timed by sign-off, run 15 by the flow.
+from a clean checkout, and its figures are the top's. Runs 13 to 21 give
+the setup after the ECO, or routed where no ECO ran; runs 14 and 17 to 21
+are timed by sign-off, run 15 by the flow.
 
 .. list-table::
    :header-rows: 1
@@ -176,6 +176,14 @@ timed by sign-off, run 15 by the flow.
      - +0.052
      - 0
      - 587,770
+   * - `21 <21_release.rst>`_
+     - both
+     - release 1.2: the link receiver mended (commit 62944f7), built to sign-off from an empty build folder, ECO sizing drivers near their capacitance limit (0d95c32), SIGNOFF PASS at both levels with --release, every own check passing
+     - +0.221 (tile), +0.243 (top)
+     - 0.0
+     - +0.052 (tile), +0.054 (top)
+     - 0
+     - 363,528 (tile), 589,330 (top)
 
 The back-end stages of the tile have their own records: clock tree
 (`tile-backend-1 <tile-backend-1.rst>`_), routing and GDS

@@ -15,16 +15,16 @@ htf_tile,timed_endpoints,13420
 htf_tile,wire_length_um,928647
 serrana_htf,bench_latency_cycles,37
 serrana_htf,bench_slice_cycles,16
-serrana_htf,cell_area_um2,587780
+serrana_htf,cell_area_um2,589330
 serrana_htf,core_area_um2,5.44892e+06
 serrana_htf,die_area_um2,5.57232e+06
 serrana_htf,excepted_endpoints,666
 serrana_htf,exceptions,23
-serrana_htf,hold_slack_ns,0.051534
+serrana_htf,hold_slack_ns,0.053858
 serrana_htf,max_delays_ns,47.5
 serrana_htf,period_ns,7.5
-serrana_htf,power_mw,110.834
-serrana_htf,setup_slack_ns,0.198821
-serrana_htf,synth_cells,18757
-serrana_htf,timed_endpoints,22822
-serrana_htf,wire_length_um,2.94735e+06
+serrana_htf,power_mw,110.82
+serrana_htf,setup_slack_ns,0.242524
+serrana_htf,synth_cells,18816
+serrana_htf,timed_endpoints,22762
+serrana_htf,wire_length_um,3.01394e+06

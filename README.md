@@ -12,15 +12,76 @@ review table is [doc/design_review.rst](doc/design_review.rst) and the
 notes for the chip's top level are in
 [doc/integration.rst](doc/integration.rst).
 
-![Top level of release 1.1 after the ECO (run 19): six tiles, four SRAMs, Metal5 across the near tiles](runs/19/serrana_htf_eco.png)
+![Top level of release 1.2 after the ECO (run 21): six tiles, four SRAMs, Metal5 across the near tiles](runs/21/serrana_htf_eco.png)
+
+## Release 1.2
+
+Release 1.2 is commit 0d95c32. It mends the link receiver so that a link
+reset can no longer make the core take old words again, and it is the
+first release with the top's routing change of commit e2c4e49. Ports,
+power and area stay as in release 1.1, and so does function apart from
+link resets. Against release 1.1:
+
+* The receiver's write pointer is held in Gray code alone, and a transfer
+  toggles one bit of it through a kit AND and XOR cell per bit, so a link
+  reset inside the aperture of a `clk_link` edge is seen by that one flop
+  only. The word clock gates no longer see the transfer: a valid word is
+  written into the free slot at the pointer and counts once the pointer
+  passes it (review row S6, `tests/link_reset/run.sh`).
+* The sign-off configuration gives the reset-domain crossing that remains
+  (from `link_ready` into the write pointer) with its reason, on the entry
+  of the link domain's reset synchronizer.
+* The top's global route gives Metal5 half of its capacity over tiles 1 to
+  4 between y = 520 and 800 um ([runs/20_top_route.rst](runs/20_top_route.rst)).
+* The ECO sizes up every driver loaded above 90% of its Liberty
+  capacitance limit on the extracted wires before it repairs timing.
+
+Run 21 built the release in a checkout with an empty build folder
+([runs/21_release.rst](runs/21_release.rst)): `make tile-gds` and `make
+handoff`, then sign-off once with `--record` and once with `--release` at
+each level, flat timing, the own checks and the crosstalk bound. The
+top's ECO stage ran three times on the same finished database, since its
+capacitance step came in during the run.
+
+    SIGNOFF PASS htf_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS serrana_htf: 31 passed; not applicable: frozen, rebuilt, faults
+
+The tile is unchanged: its netlist, LEF, Liberty and SDC views are equal
+to release 1.1's, and so are its sign-off figures. The lock check passed
+at both levels, and `signoff/pending` is empty. `make signoff` in a clone
+of 0d95c32 rebuilds the release.
+
+| target | limit | run 21 |
+|---|---|---|
+| sign-off, `--release` | SIGNOFF PASS at both levels | tile 29 checks, top 31 checks |
+| setup, tile sign-off | >= +0.15 ns, slow corner | +0.221 ns |
+| setup, top sign-off | >= +0.15 ns | +0.243 ns (1.1: +0.199) |
+| setup, flat timing (own check) | >= +0.15 ns | +0.221 ns, inside the tiles (1.1: +0.199) |
+| hold, tile, top and flat | >= 0 at the fast corner, 50 ps uncertainty | +0.052, +0.054, +0.037 ns |
+| correlation, tile | repaired global route to routed within 0.15 ns; ECO moves at most 0.15 ns | +0.309 to +0.220 ns (0.089); ECO +0.001 ns |
+| correlation, top | the same | missed: +0.266 to +0.069 ns (0.197), ECO +0.174 ns, on one path in the peak merger (run 21 record) |
+| flat timing, skew across tile pins (own check) | at most 0.5 ns | 0.361 ns (`u_tile_2`'s inputs; 1.1: 0.386) |
+| outline goals | `die_area_um2` | tile 590,419 um2, top 5,572,320 um2: met |
+| floorplan | 58% in the tiles, centre 46 +- 2%, channels at most 30 um | 0.58, 45.0%, 20.2 um (`checks/targets.sh`, all passed) |
+| static IR drop, per rail | 1% | tile 0.079% and 0.053%, top 0.143% and 0.228% (VDD, VSS) |
+| clock skew at the port registers | 300 ps (tile), 500 ps (top) | tile 0.142 ns, top 0.045 ns (`clk_core`) and 0.102 ns (`clk_link`) |
+| bench | 16 cycles a slice, latency at most 40 | 16 and 37 |
+| link reset at a transferring edge (own test) | no word taken twice or out of order, ready rises again | 800 of 800 cases pass; release 1.1's receiver fails 122 of 800 |
+| coverage | 90% of lines and branches | tile 100% and 100%, top 99.3% and 98.3% |
+| mutants | 85% of all, 70% of control | tile 93.3% and 70% (its own bench), top 96.7% and 95% |
+| power, workload | at most 3% above 1.0 | tile 10.90 mW (+2.3% on 10.65), top 110.82 mW (+1.6% on 109.08) |
+| cell area | stated | tile 363,528 um2, top 589,330 um2 (+0.9% on 1.0, +0.3% on 1.1) |
+| crosstalk bound (own analysis) | a figure | tile -0.918 ns, flat -1.185 ns with every coupling counted twice (1.1: -1.430); the 0.15 ns margin does not cover it, and the wires to the end tiles keep +1.184 ns (`runs/21/crosstalk_summary.txt`) |
+
+The insertion delays and the slack at the ports that the block leaves
+for the chip are in the integration notes.
 
 ## Release 1.1
 
 Release 1.1 is commit 8f77055. It is about setup margin: at least
 +0.15 ns at the slow corner at both levels and flat, with the flow's
-estimates brought into line with sign-off's slow corner. Power, area and
-function stay as in release 1.0. Against release 1.0 the flow changes as
-follows:
+estimates brought into line with sign-off's slow corner. Against release
+1.0 the flow changes as follows:
 
 * Every stage estimates wires with per-layer resistance and capacitance
   and Steiner figures fitted to the kit's extraction of this design (run
@@ -44,71 +105,14 @@ follows:
   ([runs/crosstalk.rst](runs/crosstalk.rst)).
 
 Run 19 built commit 8f77055 in a fresh clone with an empty build folder
-and the locked limits beside it ([runs/19_release.rst](runs/19_release.rst)):
-`make tile-gds` and `make handoff`, then the steps of `make signoff`
-(`checks/signoff.sh`), with sign-off run once with `--record` (which
-renewed `runs/signoff.csv`) and once with `--release` at each level, since
-`signoff` takes the two options only in runs of their own (`make
-signoff` itself, which runs sign-off once without either, was not run as
-one command):
-
-    SIGNOFF PASS htf_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
-    SIGNOFF PASS serrana_htf: 31 passed; not applicable: frozen, rebuilt, faults
-
-Every own check passed: hand-off read-back with its two bad-input cases,
-floorplan and scan targets, four-state reset, scan shift, flat timing and
-the stricter antenna deck. The lock check passed at both levels, and
-`signoff/pending` is empty. `make signoff` in a clone of 8f77055 rebuilds
-the release. Later commits change CI, the records and the proofs, and one
-changes the top's routing (below).
-
-| target of release 1.1 | limit | run 19 |
-|---|---|---|
-| sign-off, `--release` | SIGNOFF PASS at both levels | tile 29 checks, top 31 checks |
-| setup, tile sign-off | >= +0.15 ns, slow corner | +0.221 ns (1.0: +0.026) |
-| setup, top sign-off | >= +0.15 ns | +0.199 ns (1.0: +0.067) |
-| setup, flat timing (own check) | >= +0.15 ns | +0.199 ns (1.0: +0.019) |
-| hold, tile, top and flat | >= 0 at the fast corner, 50 ps uncertainty | +0.052, +0.052, +0.038 ns |
-| correlation, tile | repaired global route to routed within 0.15 ns; ECO moves at most 0.15 ns | +0.309 to +0.220 ns (0.089); ECO +0.001 ns |
-| correlation, top | the same | +0.234 to +0.150 ns (0.084); ECO +0.049 ns |
-| flat timing, skew across tile pins (own check) | at most 0.5 ns | 0.386 ns (`u_tile_0`'s inputs; 1.0: 0.335, run 18: 0.525) |
-| outline goals | `die_area_um2` | tile 590,419 um2, top 5,572,320 um2: met |
-| floorplan | 58% in the tiles, centre 46 +- 2%, channels at most 30 um | 0.58, 45.0%, 20.2 um (`checks/targets.sh`, all passed) |
-| static IR drop, per rail | 1% | tile 0.079% and 0.053%, top 0.142% and 0.242% (VDD, VSS) |
-| clock skew at the port registers | 300 ps (tile), 500 ps (top) | tile 0.142 ns, top 0.053 ns (`clk_core`) and 0.092 ns (`clk_link`) |
-| bench | 16 cycles a slice, latency at most 40 | 16 and 37 |
-| coverage | 90% of lines and branches | tile 100% and 100%, top 99.3% and 98.3% |
-| mutants | 85% of all, 70% of control | tile 93.3% and 70% (its own bench), top 100% and 95% |
-| power, workload | at most 3% above 1.0 | tile 10.90 mW (+2.3% on 10.65), top 110.83 mW (+1.6% on 109.08) |
-| cell area | stated | tile 363,528 um2 (+1.6%), top 587,780 um2 (+0.6%) |
-| crosstalk bound (own analysis) | a figure | tile -0.918 ns, flat -1.430 ns with every coupling counted twice; the 0.15 ns margin does not cover it, and the wires to the end tiles keep +0.793 ns ([runs/crosstalk.rst](runs/crosstalk.rst), run 19's summary in `runs/19/`) |
-
-The insertion delays and the slack at the ports that the block leaves
-for the chip are in the integration notes.
-
-Run 17 built commit 8b5ff24 from a clean clone
-([runs/17_release_candidate.rst](runs/17_release_candidate.rst)); its top
-failed sign-off on two buffers over the fanout limit. Run 18 built commit
-086f593 ([runs/18_release.rst](runs/18_release.rst)) and passed
-`signoff run --release` at both levels (top setup +0.206 ns), but its flat
-timing failed the 0.5 ns launch/capture skew across `u_tile_0`'s inputs
-(0.525 ns), which commit 8f77055 removes.
-
-### Top routing after release 1.1
-
-Since commit e2c4e49 the top's global route gives Metal5 half of its
-capacity over tiles 1 to 4 between y = 520 and 800 um, where the outer
-tiles' outputs cross on the double-spaced rule. Detailed routing of the top
-then ends with no marker, where run 19 left 20 shorts, and its route stage
-took 42 min against 2 h 29 min. Run 20 rebuilt run 19's build from the
-route stage with this change
-([runs/20_top_route.rst](runs/20_top_route.rst)). The tile came out equal
-to run 19's by SHA-256. The top's ECO ended at setup +0.217 ns and hold
-+0.052 ns (run 19: +0.199 and +0.051), and flat timing gave setup +0.217,
-hold +0.035 and a tile-pin skew of 0.399 ns. The top's
-sign-off passed with `--record` (30 checks) and `--release` (31 checks) at
-setup +0.217 ns, hold +0.052 ns and 110.86 mW, with 1.4% more wire than
-run 19. `runs/signoff.csv` keeps the release's figures from run 19.
+and passed `signoff run --release` at both levels (tile 29 checks, top 31
+checks) and every own check, with setup +0.221 ns (tile), +0.199 ns (top
+and flat), hold +0.052 ns and 110.83 mW
+([runs/19_release.rst](runs/19_release.rst)). Run 17 (commit 8b5ff24)
+failed sign-off on two buffers over the fanout limit, and run 18 (commit
+086f593) failed flat timing's 0.5 ns skew across `u_tile_0`'s inputs
+(0.525 ns), which 8f77055 removes. `make signoff` in a clone of 8f77055
+rebuilds release 1.1.
 
 ## Release 1.0
 
@@ -183,9 +187,11 @@ check draws the same tile currents through the tiles' TopVia2 cuts.
 
 ## RTL freeze
 
-The RTL is frozen at commit 7659cf9, the last RTL change (the tile's edge
-reset register, made for the tile's recovery miss in run 04). The measured
-outline that 58% in the tiles and 46% in the centre region give is:
+The RTL was frozen at commit 7659cf9 (the tile's edge reset register, made
+for the tile's recovery miss in run 04). The only RTL change since is the
+link receiver's write pointer of release 1.2 (commit 62944f7), which
+leaves the tile as it was and the outline as below. The measured outline
+that 58% in the tiles and 46% in the centre region give is:
 
 | level | cell area | outline |
 |---|---|---|
@@ -211,15 +217,29 @@ outline that 58% in the tiles and 46% in the centre region give is:
   leave it free. With `scan_en` high during a peak search the mutant does
   differ. At a release the tile's own bench catches 28 of 30 of all
   mutants and 14 of 20 control mutants, which is exactly the bar of 70%.
-* Detailed routing of the top left Metal5 shorts over the inner tiles in
-  every release run (run 19: 20 after three detailed routes, cleared only by
-  the ECO's route). `runs/19_metal5_use.py` found them all between the
-  outer tiles' double-spaced outputs, which crowd the band from y = 520 to
-  800 um, and none at the tile's supply pads
-  ([runs/19/metal5_use.txt](runs/19/metal5_use.txt)). Commit e2c4e49
-  halves Metal5's global-route capacity in that band over tiles 1 to 4,
-  and run 20 then routed clean ([runs/20_top_route.rst](runs/20_top_route.rst)).
-  The change came after release 1.1 and is not in it.
+  Since the receiver's change the top's draw holds a new survivor that is
+  not proved: one bit of the odd-column flags of `u_tile_3`'s peak search
+  (`shadow_odd`) stuck at 0 (27, `htf_tile_peaks.sv` line 98), which the
+  top's bench does not catch. Four more workload, slope and closing seeds
+  of the same bench, tried as an extra bench, did not catch it either, so
+  it stays listed (top 96.7% of all mutants).
+* Detailed routing of the top still ends with a marker now and then:
+  run 21's route stage left one Metal5 short at (1506, 503) um after one
+  antenna round, which the ECO's incremental route cleared, where run 19
+  left 20 ([runs/20_top_route.rst](runs/20_top_route.rst)).
+* Correlation at the top missed its 0.15 ns in run 21: routed setup fell
+  0.197 ns below the repaired global route and the ECO moved it 0.174 ns,
+  all on one path in the peak merger (`u_peak_merger.g_list[4].position[0]_reg`
+  to `u_peak_merger.pair[0]_reg`) whose long nets and clock skew the
+  estimate read light. The ECO's sizing brought it to +0.243 ns. Runs 19
+  and 20 met it (0.084 and 0.079 ns).
+* The link reset test (`tests/link_reset/run.sh`) mixes old and new bits
+  only at the falling edge of the reset, with ideal clocks at 80 MHz, a
+  150 ns reset and one receiver. It does not model a flop that stays
+  metastable until a later flop samples it, clock-gate latches (kit
+  primitives, seen only through the registers they clock), the release
+  edge, or `rst_core_n`. Sign-off itself does not search for reset-domain
+  crossings.
 * The top's clock stage leaves the tiles 0.2 ns ahead in its estimate, an
   offset read from run 18's flat timing rather than a model of why the
   estimate misses (the far tiles' clock slew and the top tree's routed
