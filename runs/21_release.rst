@@ -199,12 +199,21 @@ sequencer. The 0.15 ns margin does not cover the bound. The 372 switching
 wires between the centre and the end tiles lose 0.255 ns on average and
 keep at least +1.184 ns at factor 2.
 
+Repeat from a fresh clone
+-------------------------
+
+Run 21 used the working checkout with a new, empty build folder, and its
+top ECO ran three times on one finished database while the script
+changed. So a fresh clone of commit d870038 (the flow of 0d95c32) ran
+``make tile-gds`` and ``make handoff`` once through on eight CPUs (tile
+15 min, top 34 min). Both levels' ECO databases, DEF, netlists, LEF,
+Liberty and SDC came out equal to run 21's by SHA-256, with the same stage
+figures. The SPEF files differ only in their date line and the GDS files
+in their write times. Sign-off was not run again on that build.
+
 Not run
 -------
 
-The run used the working checkout, not a fresh clone, with its build
-folder emptied first. The top's ECO stage ran three times on the same
-finished database, since its script changed twice during the run. The
-typical corner of flat timing was not run, as before.
+The typical corner of flat timing was not run, as before.
 
 Layout of the top after the ECO: ``runs/21/serrana_htf_eco.png``.

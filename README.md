@@ -49,7 +49,9 @@ capacitance step came in during the run.
 The tile is unchanged: its netlist, LEF, Liberty and SDC views are equal
 to release 1.1's, and so are its sign-off figures. The lock check passed
 at both levels, and `signoff/pending` is empty. `make signoff` in a clone
-of 0d95c32 rebuilds the release.
+of 0d95c32 rebuilds the release: a fresh clone of d870038, which has the
+same flow, built both levels once through to databases, netlists and
+views equal to run 21's, apart from the write times in the GDS and SPEF.
 
 | target | limit | run 21 |
 |---|---|---|
