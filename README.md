@@ -241,7 +241,10 @@ that 58% in the tiles and 46% in the centre region give is:
   metastable until a later flop samples it, clock-gate latches (kit
   primitives, seen only through the registers they clock), the release
   edge, or `rst_core_n`. Sign-off itself does not search for reset-domain
-  crossings.
+  crossings, and its crossings check fails an entry that matches no
+  clock-domain crossing, so the receiver's remaining reset crossing is
+  written on the entry of the link reset's synchronizer rather than on one
+  of its own.
 * The top's clock stage leaves the tiles 0.2 ns ahead in its estimate, an
   offset read from run 18's flat timing rather than a model of why the
   estimate misses (the far tiles' clock slew and the top tree's routed
