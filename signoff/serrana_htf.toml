@@ -88,3 +88,11 @@ scheme = "qualified"
 from = ["g_link[*].u_link_rx.g_word[*].held[*]_reg"]
 to = ["g_link[*].u_link_rx.word[*]_reg"]
 reason = "FIFO words, read only once the synchronized write pointer has passed them"
+
+# The closing test at seed 20 puts a peak on column 75 of row 1, the odd
+# column of a pair in u_tile_3, and so catches the stuck odd-column flag
+# that the design's own runs miss
+[[extra_bench]]
+top = "htf_tb"
+files = ["model/htf_model_pkg.sv", "tb/htf_bench_pkg.sv", "tb/htf_tb.sv"]
+plusargs = ["+test=closing +seed=20"]

@@ -52,6 +52,8 @@ at both levels, and `signoff/pending` is empty. `make signoff` in a clone
 of 0d95c32 rebuilds the release: a fresh clone of d870038, which has the
 same flow, built both levels once through to databases, netlists and
 views equal to run 21's, apart from the write times in the GDS and SPEF.
+Later commits change the records and documents and add an extra bench
+run to the top's sign-off configuration.
 
 | target | limit | run 21 |
 |---|---|---|
@@ -219,12 +221,14 @@ that 58% in the tiles and 46% in the centre region give is:
   leave it free. With `scan_en` high during a peak search the mutant does
   differ. At a release the tile's own bench catches 28 of 30 of all
   mutants and 14 of 20 control mutants, which is exactly the bar of 70%.
-  Since the receiver's change the top's draw holds a new survivor that is
-  not proved: one bit of the odd-column flags of `u_tile_3`'s peak search
-  (`shadow_odd`) stuck at 0 (27, `htf_tile_peaks.sv` line 98), which the
-  top's bench does not catch. Four more workload, slope and closing seeds
-  of the same bench, tried as an extra bench, did not catch it either, so
-  it stays listed (top 96.7% of all mutants).
+  Since the receiver's change the top's draw holds a new survivor of the
+  design's own bench: one bit of the odd-column flags of `u_tile_3`'s peak
+  search (`shadow_odd`) stuck at 0 (27, `htf_tile_peaks.sv` line 98). The
+  bench's closing test at seed 20 puts a peak on that column (75, row 1)
+  and catches it, so the top's configuration runs it as an extra bench
+  since commit AFTER_RELEASE, and CI's mutant check then leaves only 93.
+  At a release only the design's own bench counts, which leaves 27 a
+  survivor there (96.7% of all mutants).
 * Detailed routing of the top still ends with a marker now and then:
   run 21's route stage left one Metal5 short at (1506, 503) um after one
   antenna round, which the ECO's incremental route cleared, where run 19
