@@ -226,7 +226,7 @@ that 58% in the tiles and 46% in the centre region give is:
   search (`shadow_odd`) stuck at 0 (27, `htf_tile_peaks.sv` line 98). The
   bench's closing test at seed 20 puts a peak on that column (75, row 1)
   and catches it, so the top's configuration runs it as an extra bench
-  since commit AFTER_RELEASE, and CI's mutant check then leaves only 93.
+  since commit 1018f90, and CI's mutant check then leaves only 93.
   At a release only the design's own bench counts, which leaves 27 a
   survivor there (96.7% of all mutants).
 * Detailed routing of the top still ends with a marker now and then:
